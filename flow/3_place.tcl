@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_timing_stage $results/3_1_scan_swap.odb
+load_timing_stage $results/3_1_scan_swap.odb 0
 check_constrained
+free_scan_enable
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # global placement

@@ -5,6 +5,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 estimate_parasitics -placement
 report_stage_timing 3_resized_before
 
+# port buffers
+# Every port that switches gets a buffer of its own, so that its load and drive are the buffer's
+# and no internal net reaches the pin. The clocks' ports already drive their trunk buffers.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # slew, capacitance and fanout, then setup
 # A 20% margin on slew and capacitance leaves room for the routed parasitics, which raised the
 # slew of the scan enable tree above the Liberty limit without it.

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_clocked_stage $results/4_1_cts.odb
+load_clocked_stage $results/4_1_cts.odb 0
 check_constrained
+free_scan_enable
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 report_stage_timing 4_2_repair_before {slow fast}

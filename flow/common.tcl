@@ -66,11 +66,24 @@ proc load_stage {odb_file} {
   read_db $odb_file
 }
 
-proc load_timing_stage {odb_file} {
+# The flow times one scenario for both modes: the functional SDC with the scan enable left free,
+# so that the enable's fan-out gets a buffer tree and the scan paths get hold repair. Sign-off
+# holds scan_en by case analysis in each mode and times no change of it, so its own paths are
+# false here.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# With scan_free 0 the functional SDC stands as written, as in sign-off's func mode.
+proc load_timing_stage {odb_file {scan_free 1}} {
   global stack_dir
   load_stage $odb_file
   read_slow_liberty
   read_sdc_strict $::env(FLOW_SDC)
+  if { $scan_free } {
+    free_scan_enable
+  }
   source $stack_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::env(FLOW_DONT_USE)
@@ -78,12 +91,15 @@ proc load_timing_stage {odb_file} {
 
 # The SDC is read as after the tree, so that clocks are propagated and the port budgets count
 # from the mean arrival at the registers.
-proc load_clocked_stage {odb_file} {
+proc load_clocked_stage {odb_file {scan_free 1}} {
   global stack_dir clock_wire_layer
   load_stage $odb_file
   read_corner_liberty
   set ::clock_tree_built 1
   read_sdc_strict $::env(FLOW_SDC)
+  if { $scan_free } {
+    free_scan_enable
+  }
   source $stack_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $::env(FLOW_DONT_USE)
