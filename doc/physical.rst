@@ -190,6 +190,13 @@ to ``scan_chains.txt`` beside the database, and ``scripts/check_floorplan.py`` t
 from its ``scan_in`` port to its ``scan_out`` port on the placed database. Hold repair later puts
 buffers on many chain links, since a scan output drives the next scan input directly.
 
+The flow times one scenario for both modes: the functional SDC with the case analysis on
+``scan_en`` taken off and every path from ``scan_en`` false. The enable's fan-out (9,967 pins)
+then gets a buffer tree from ``repair_design``, and the scan links get hold repair along with the
+functional paths. Sign-off holds ``scan_en`` by case analysis in each mode and times no change of
+it, so the false path removes nothing that sign-off checks. The stages that check the
+constraints (placement, the repair after the tree) and the final stage read the SDC as written.
+
 Clock tree
 ----------
 
@@ -217,7 +224,8 @@ edge. Insertion delay and skew are measured by ``scripts/clock_report.tcl``
 Timing repair
 -------------
 
-Up to the tree, timing is repaired at SS only. After the tree the SDC is read again with
+Before the first repair every port except the clocks gets a ``BUFx2`` (LVT) of its own, so
+that no internal net reaches a pin. Up to the tree, timing is repaired at SS only. After the tree the SDC is read again with
 ``clock_tree_built`` set, so that clocks are propagated and the port budgets count from the mean
 clock arrival at the registers. ``repair_timing`` then works at both corners (SS and FF, each
 with the macros' single view), with a setup margin of 5 ps and a hold margin of 15 ps. Global
@@ -230,11 +238,23 @@ Routing and fill
 
 Signals route on M2 to M7 and clocks on M4 to M7, with every layer's global-route capacity
 reduced by 25%. The global-route stage stops on any overflow, so that detailed routing starts
-only from a clean global route. After detailed routing ``check_antennas`` runs against the
+only from a clean global route. Detailed routing is capped at 20 iterations, since the router's
+last stubborn-tile iterations settle a marker or two in 10 minutes each. The nets that still
+carry a marker then lose their wires and are routed again around the others, once, and any
+marker left is saved with the database for sign-off's checks to judge. After detailed routing ``check_antennas`` runs against the
 technology LEF; ASAP7 states no antenna rule, so it finds nothing, and a violation would be
 repaired by layer jumpers (the kit has no diode cell). Fill uses ``FILLERxp5`` and ``FILLER`` of
 every threshold voltage, since each has its own implant; decap cells are left out after routing,
 because their M1 could meet a routed wire.
+
+ECO
+---
+
+The ECO stage extracts the routed database (OpenRCX with the kit's rules) and times it at SS
+and FF. Where setup is below 0 or hold below 5 ps, ``repair_timing`` works on the extracted
+parasitics, the unchanged cells are locked during legalization so that only new and resized
+cells move, every net whose pins changed loses its wires, and an incremental global route and a
+detailed route follow. The stage times the result again from a fresh extraction.
 
 Views
 -----
@@ -286,7 +306,8 @@ Flow
        ``check_placement``, floorplan and chain check
      - ``3_place.odb``, ``scan_chains.txt``
    * - ``make resize``
-     - ``repair_design``, ``repair_timing`` at SS, legalization, congestion estimate
+     - port buffers, ``repair_design``, ``repair_timing`` at SS, legalization, congestion
+       estimate
      - ``3_resized.odb``
    * - ``make cts``
      - trunk, clock tree, macro clock pins, legalization
@@ -299,11 +320,16 @@ Flow
        route
      - ``5_1_grt.odb``
    * - ``make route``
-     - detailed route, antenna check
+     - detailed route (20 iterations), one repair round on the nets that keep markers, antenna
+       check
      - ``5_2_route.odb``
+   * - ``make eco``
+     - extraction and timing at SS and FF; where setup or hold fails, a repair round on the
+       routed database (new and resized cells only, touched nets routed again)
+     - ``5_3_eco.odb``
    * - ``make fill``
      - filler cells
-     - ``5_3_fill.odb``
+     - ``5_4_fill.odb``
    * - ``make final``
      - final database, DEF, netlist, SDC, SPEF, abstract LEF, timing at both corners
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef``,

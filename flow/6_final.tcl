@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_clocked_stage $results/5_3_fill.odb
+load_clocked_stage $results/5_4_fill.odb 0
 global_connect
 check_supplies
 

@@ -1,4 +1,4 @@
-.PHONY: stack synth floorplan macros pins taps pdn scan place resize cts repair grt route fill final gds views \
+.PHONY: stack synth floorplan macros pins taps pdn scan place resize cts repair grt route eco fill final gds views \
 	check-floorplan grid-share placed-picture routed-picture FORCE
 
 FLOW_DIR ?= $(BUILD)/flow
@@ -62,7 +62,7 @@ $(FLOW_RESULTS)/1_synth.v: $(FLOW_DIR)/synth.hash
 
 # own stages, each reading the database of the stage before
 FLOW_STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 3_1_scan_swap 3_place 3_resized \
-	4_1_cts 4_2_repair 5_1_grt 5_2_route 5_3_fill
+	4_1_cts 4_2_repair 5_1_grt 5_2_route 5_3_eco 5_4_fill
 FLOW_INPUT_2_1_floorplan := $(FLOW_RESULTS)/1_synth.v $(FLOW_SDC)
 FLOW_INPUT_2_2_macros := $(FLOW_RESULTS)/2_1_floorplan.odb
 FLOW_INPUT_2_3_pins := $(FLOW_RESULTS)/2_2_macros.odb
@@ -75,7 +75,8 @@ FLOW_INPUT_4_1_cts := $(FLOW_RESULTS)/3_resized.odb
 FLOW_INPUT_4_2_repair := $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC)
 FLOW_INPUT_5_1_grt := $(FLOW_RESULTS)/4_2_repair.odb $(FLOW_SDC)
 FLOW_INPUT_5_2_route := $(FLOW_RESULTS)/5_1_grt.odb
-FLOW_INPUT_5_3_fill := $(FLOW_RESULTS)/5_2_route.odb
+FLOW_INPUT_5_3_eco := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SDC)
+FLOW_INPUT_5_4_fill := $(FLOW_RESULTS)/5_3_eco.odb
 
 define stage_rules
 $(FLOW_DIR)/$(1).hash: $(FLOW_INPUT_$(1)) FORCE
@@ -98,13 +99,14 @@ cts: $(FLOW_RESULTS)/4_1_cts.odb
 repair: $(FLOW_RESULTS)/4_2_repair.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-fill: $(FLOW_RESULTS)/5_3_fill.odb
+eco: $(FLOW_RESULTS)/5_3_eco.odb
+fill: $(FLOW_RESULTS)/5_4_fill.odb
 
 # final database, netlist, SPEF, SDC and abstract LEF
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_DIR)/6_final.hash: $(FLOW_RESULTS)/5_3_fill.odb $(FLOW_SDC) FORCE
-	$(call input_hash,$(FLOW_RESULTS)/5_3_fill.odb $(FLOW_SDC) flow/common.tcl flow/settings.tcl flow/6_final.tcl,$(THREADS))
+$(FLOW_DIR)/6_final.hash: $(FLOW_RESULTS)/5_4_fill.odb $(FLOW_SDC) FORCE
+	$(call input_hash,$(FLOW_RESULTS)/5_4_fill.odb $(FLOW_SDC) flow/common.tcl flow/settings.tcl flow/6_final.tcl,$(THREADS))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIR)/6_final.hash
 	$(call run_stage,6_final)

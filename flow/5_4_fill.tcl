@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $results/5_2_route.odb
+load_stage $results/5_3_eco.odb
 
 # Only filler cells go in after routing: a decap cell's M1 could meet a routed wire. Each
 # threshold voltage has its own implant, so each gets fillers of its own flavour.
@@ -13,4 +13,4 @@ check_placement -verbose
 global_connect
 check_supplies
 
-save_stage 5_3_fill
+save_stage 5_4_fill

@@ -1,0 +1,110 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_clocked_stage $results/5_2_route.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# The resizer estimates the nets that it changes from placement, and the rest keep the
+# extracted parasitics.
+proc extract_corners {name} {
+  global results stack_dir
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $stack_dir/rcx_patterns.rules
+  write_spef $results/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/$name.spef
+  }
+}
+
+# every pin of a net, with its instance's place, to find the nets that a repair touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# timing with extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_corners 5_3_eco_before
+report_stage_timing 5_3_eco_before {slow fast}
+set setup_margin 0
+set hold_margin 5
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+
+# repair round
+# The repair works on the extracted parasitics. Only new and resized cells move in legalization,
+# and every net whose pins changed loses its wires and is routed again from an incremental global
+# route.
+if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  set unchanged_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      lappend unchanged_cells [list $inst [[$inst getMaster] getName]]
+    }
+  }
+
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+  foreach entry $unchanged_cells {
+    lassign $entry inst master_name
+    if {[[$inst getMaster] getName] == $master_name} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $unchanged_cells {
+    set inst [lindex $entry 0]
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] == [net_pins $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+  global_connect
+  check_supplies
+
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  if {![design_is_routed -verbose]} {
+    error "the design has unrouted nets"
+  }
+  if {[check_antennas -report_file $reports/5_3_eco_antennas.txt] > 0} {
+    error "antenna violations after the repair round"
+  }
+  extract_corners 5_3_eco
+  report_stage_timing 5_3_eco {slow fast}
+  puts [format "after the repair round: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+file delete -force $results/5_3_eco_before.spef $results/5_3_eco.spef
+report_design_area
+save_stage 5_3_eco
