@@ -1,10 +1,13 @@
 include = ["signoff/abg_tile.limits.toml", "signoff/abg_tile.bumps.toml"]
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/abg_tile/base"
+
 [files]
-synth = "build/flow/results/asap7/abg_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/abg_tile/base/6_final.odb"
-gds = "build/flow/results/asap7/abg_tile/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes
 [[mode]]
@@ -73,6 +76,11 @@ reason = "status levels for the register port and the load error flag with its a
 scheme = "qualified"
 from = ["regs.passes", "regs.scale"]
 reason = "PASSES and SCALE are held while start_req is high and are loaded into the core only on the synchronized start"
+
+# register names
+[[retimed]]
+registers = ["g_lane*.lane_group.chunk_pipe*"]
+reason = "synthesis renames the elements of the chunk pipeline, an unpacked array of 2-bit words indexed from 1, so that chunk_pipe[1][0] of the netlist is another bit than the RTL's; the random runs compare what they feed"
 
 # scan
 [[inserted]]
