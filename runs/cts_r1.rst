@@ -51,6 +51,20 @@ on macros, behind eight unit clock gates.
      -
      - 525.3
      - 54.2
+   * - cts_r7
+     - synth_r2
+     - as cts_r6, on the placement with the scan enable tree and port buffers (place_r4)
+     -
+     - 521.3
+     - 60.9
+   * - cts_r8
+     - synth_r2
+     - each unit clock gate copied once per cluster of at most 24 of its registers (486 ``ICGx5``),
+       copies clustered eight at a time as the tree builder's sinks, last trunk buffer dropped
+       (not kept)
+     -
+     - 487.5
+     - 59.9
 
 .. code-block:: text
 
@@ -110,3 +124,20 @@ and the tree are longer than budgeted) and the clock gates, whose branches are p
 slowest. Two changes would attack them: clock gates cloned down to the leaf clusters, so that
 the gate delay sits on every branch alike and no branch needs padding, and a smaller die from a
 smaller netlist (synth_r1).
+
+Clock gates at the leaves (cts_r8)
+----------------------------------
+
+cts_r8 copies each unit clock gate once per cluster of its registers (clusters halved by
+position until each holds at most 24 registers), with the gate's enable and test enable
+buffered once per 16 copies, so that no branch carries the gate and its root buffer and no
+branch is padded to the slowest gate. It took 34 ps off (487.5 ps), and after the repair at SS
+and FF it gave setup +5.6 ps, hold +14.8 ps and 5,312 hold buffers, against +5.2 ps, +12.6 ps
+and 5,627 with the tree of cts_r7. Its latest path is 194 ps to the root buffer at the centre
+(all clock wire counted at M5's resistance in this measure, so the double-width trunk's gain is
+not seen), 204 ps through the tree builder's five levels to a gate copy, and 89 ps through the
+copy to its 24 registers. Even a trunk of the planned 120 ps would leave this structure near 410
+ps, so it was not taken into the flow: the gain does not reach the limit and the 486 gate copies
+were not yet through sign-off's equivalence and clock-gating checks. The next step is a
+hand-built H-tree from the centre down to the gate copies in place of the tree builder's levels.
+

@@ -17,3 +17,8 @@ grt_r2,synth_r2,global route,2.6,0.0,15.0,0,,17725,,after repair_r2; repair with
 scan_r1,synth_r2,global route,,,,,,,,scan shift PASS on grt_r2: 8 chains 9936 flops 0 mismatches
 route_r1,synth_r2,detailed route,,,,,7,,,ended with its session in the late iterations (7 markers); no routed database
 route_r2,synth_r2,detailed route,,,,,7,,,same stage at 14 threads; 7 markers (6 metal spacing) after the 15th stubborn-tile iteration; 744921 um of wire; stopped with the session
+place_r4,synth_r2,resize,0.0,0.0,30.1,,,16958,,scan_en free in the flow (buffer tree) and 488 port buffers; WNS -270.8 before repair
+cts_r7,synth_r2,cts,,,,,,,,insertion 521.3 ps skew 60.9 ps; as cts_r6 on place_r4
+cts_r8,synth_r2,cts,,,,,,,,insertion 487.5 ps skew 59.9 ps; unit gates copied to 486 leaf clusters (not kept)
+repair_r3,synth_r2,repair,5.2,0.0,12.6,,,17765,149942,after cts_r7; 5627 hold buffers
+grt_r3,synth_r2,global route,2.3,0.0,14.1,0,,17810,,after repair_r3; WNS -58.6 before repair; 399 hold buffers
