@@ -125,10 +125,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 		--output $(FLOW_RESULTS)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_RESULTS))
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f 'gds: %e s, %M kB peak' -a -o $(FLOW_LOGS)/times.txt \
 		klayout -zz -rd design_name=abg_tile -rd in_def=$(FLOW_RESULTS)/6_final.def \
-		-rd in_files='$(FLOW_CELL_GDS)' -rd seal_file= -rd out_file=$@.new \
+		-rd in_files='$(FLOW_CELL_GDS)' -rd seal_file= -rd out_file=$(FLOW_RESULTS)/6_final.part.gds \
 		-rd tech_file=$(FLOW_RESULTS)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_gds.log
-	mv $@.new $@
+	mv $(FLOW_RESULTS)/6_final.part.gds $@
 	$(PYTHON_EXE) scripts/gds_layers.py $@
 
 # views for hand-off: GDS, abstract LEF, Liberty at each corner, netlist, SPEF, SDC
