@@ -4,13 +4,16 @@ load_clocked_stage $results/5_2_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# The resizer estimates the nets that it changes from placement, and the rest keep the
-# extracted parasitics.
-proc extract_corners {name} {
-  global results stack_dir
+# Extraction runs in a session of its own, because extract_parasitics drops the router's patches
+# (its min-area fills) from the database that it reads, and this stage saves its database. The
+# resizer estimates the nets that it changes from placement, and the rest keep the extracted
+# parasitics.
+proc extract_corners {odb_file name} {
+  global results flow_dir
+  set ::env(EXTRACT_DB) $odb_file
+  set ::env(EXTRACT_SPEF) $results/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
   estimate_parasitics -placement
-  extract_parasitics -ext_model_file $stack_dir/rcx_patterns.rules
-  write_spef $results/$name.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $results/$name.spef
   }
@@ -30,8 +33,7 @@ proc net_pins {net} {
 }
 
 # timing with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_corners 5_3_eco_before
+extract_corners $results/5_2_route.odb 5_3_eco_before
 report_stage_timing 5_3_eco_before {slow fast}
 set setup_margin 0
 set hold_margin 5
@@ -101,10 +103,12 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
   if {[check_antennas -report_file $reports/5_3_eco_antennas.txt] > 0} {
     error "antenna violations after the repair round"
   }
-  extract_corners 5_3_eco
+  save_stage 5_3_eco
+  extract_corners $results/5_3_eco.odb 5_3_eco
   report_stage_timing 5_3_eco {slow fast}
   puts [format "after the repair round: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+  save_stage 5_3_eco
 }
 file delete -force $results/5_3_eco_before.spef $results/5_3_eco.spef
 report_design_area
-save_stage 5_3_eco

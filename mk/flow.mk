@@ -75,7 +75,7 @@ FLOW_INPUT_4_1_cts := $(FLOW_RESULTS)/3_resized.odb
 FLOW_INPUT_4_2_repair := $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_SDC)
 FLOW_INPUT_5_1_grt := $(FLOW_RESULTS)/4_2_repair.odb $(FLOW_SDC)
 FLOW_INPUT_5_2_route := $(FLOW_RESULTS)/5_1_grt.odb
-FLOW_INPUT_5_3_eco := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SDC)
+FLOW_INPUT_5_3_eco := $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SDC) flow/extract.tcl
 FLOW_INPUT_5_4_fill := $(FLOW_RESULTS)/5_3_eco.odb
 
 define stage_rules
