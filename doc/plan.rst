@@ -683,7 +683,8 @@ The ``clk`` budget at SS is 350 ps of insertion delay and 80 ps of skew. On the 
 outline the trunk from the corner to the centre was estimated at about 120 ps, which left about
 230 ps for the tree from the centre to the farthest sink, such as the cluster macros in the
 northwest corner. On the frozen 294 x 210 um outline the four-stage trunk takes 188 ps, and the
-built tree reaches 525 ps of insertion delay with 54 ps of skew (run cts_r6), so the insertion
+built tree reaches 525 ps of insertion delay with 54 ps of skew at placement (run cts_r6) and
+467 ps with 57 ps of skew on the final SPEF of the routed design (run route_r3), so the insertion
 target is not met (Physical design, Clock tree). The setup uncertainty of
 33 ps and the hold uncertainty of 8 ps are applied in addition to the propagated skew.
 

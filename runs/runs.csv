@@ -22,3 +22,7 @@ cts_r7,synth_r2,cts,,,,,,,,insertion 521.3 ps skew 60.9 ps; as cts_r6 on place_r
 cts_r8,synth_r2,cts,,,,,,,,insertion 487.5 ps skew 59.9 ps; unit gates copied to 486 leaf clusters (not kept)
 repair_r3,synth_r2,repair,5.2,0.0,12.6,,,17765,149942,after cts_r7; 5627 hold buffers
 grt_r3,synth_r2,global route,2.3,0.0,14.1,0,,17810,,after repair_r3; WNS -58.6 before repair; 399 hold buffers
+route_r3,synth_r2,detailed route,,,,,0,,,0 router markers after 10 iterations (43 min at 8 threads); 746845 um of wire
+eco_r1,synth_r2,eco,14.4,0.0,5.2,,,,,extracted route met at SS and FF; no repair
+signoff_r1,synth_r2,sign-off,14.4,0.0,5.2,,,17611,143605,full run on d9a1980: 24 pass; routing drc lvs ir fail (patches lost; grid short; IR 62.2%)
+signoff_r2,synth_r2,sign-off,,,,,,,,routing drc lvs on b7b8392: one VDD-VSS short; DRC M6.AUX.3 2342 V1.S.3 111 V6.S 17 M5.W.3 12
