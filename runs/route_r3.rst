@@ -104,6 +104,12 @@ sdc, constrained, exceptions, corners, parasitics) and placement, macros, grid a
                                    g_lane[3].lane_group/g_lane[2].multiplier/product[15]$_SDFF_PP0_/D
    hold/func/FF  pass 0.005197 ns, prob/exponent_unit/s2_high[22]$_DFF_P_/QN to
                                    reducer/buffer[1][42]$_DFFE_PP_/SI
+   setup/shift/SS pass 4.5112 ns, db_ready to reducer/db_data[42]$_DFFE_PP_/D
+   hold/shift/FF pass 0.005197 ns, prob/exponent_unit/s2_high[22]$_DFF_P_/QN to
+                                   reducer/buffer[1][42]$_DFFE_PP_/SI
+
+The antenna check had nothing to judge (the kit states no antenna rule), and the flow's
+``check_antennas`` found no violation.
 
 Power on the sustained workload was 147.0 mW (101.5 mW of it in the macros, 8.6 mW clock,
 6.6 mW leakage at TT).
