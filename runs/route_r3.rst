@@ -138,7 +138,14 @@ Failures and their causes
   so the connection of their M4 pins to the straps is the first suspect. The rails reach M7 only
   at the M7 straps, through stacks as narrow as the 18 nm M1 rail, with no M2 rail beside them.
   The grid was sized by a first-order estimate (7 mV outside the macros) that this analysis
-  does not bear out; its causes were not traced further in this run.
+  does not bear out. Read from the check's node voltages, the macro supply pin is the step: the
+  6,363 cell pins within 20 um of the worst macro sit at 15 to 26 mV on VSS while its pin sits
+  at 392 mV. It differs by macro and net (VSS: the four macros of the west column, 220 to 392
+  mV, and the bias macros; VDD: the bias macros, 173 and 140 mV, and 30 to 70 mV on several
+  lane macros; the rest under 30 mV), so the connection of a macro's M4 pins to the straps of
+  one net is the weak part; it was not traced to its vias in this run.
+  Apart from the macros, 9% of the cell pins on VDD and 7% on VSS exceed 18.9 mV (worst 102
+  and 157 mV).
 
 Worst static drop (mV) in 30 um tiles, north row first, west column first:
 
