@@ -129,6 +129,13 @@ either side (the wide-metal spacing is 0.072 um). The M6 straps are defined in a
 of the same domain that repeats the M7 straps: defined in the follow-pin grid, pdngen refuses
 the M7 stacks to every rail within 0.54 um of an M6 strap and stops with PDN-0179.
 
+As built, the straps miss that intent. pdngen takes the offset as the centre line of the first
+(VSS) strap, not as its lower edge, so the offset of 0.126 um leaves every M6 strap with both
+edges on rails. The M1 to M7 stacks of those rails then put their M6 pads partly outside the
+strap, which gives the deck's M6 bends and V6 spacing errors and one VDD to VSS short where a
+VDD rail's pad crosses a VSS strap (route_r3, signoff/pending). An offset on a VSS rail (0.54
+um) centres each strap on a rail of its own net.
+
 The macro supply pins are M4 stripes, parallel to M6. They join the M6 straps by M4 to M6
 stacks where a strap lies on a stripe of its net, and the M7 straps by M4 to M7 stacks where
 the straps cross them. pdngen keeps M6 straps off the macros, which leaves M6 above the macros
