@@ -261,7 +261,10 @@ The ECO stage extracts the routed database (OpenRCX with the kit's rules) and ti
 and FF. Where setup is below 0 or hold below 5 ps, ``repair_timing`` works on the extracted
 parasitics, the unchanged cells are locked during legalization so that only new and resized
 cells move, every net whose pins changed loses its wires, and an incremental global route and a
-detailed route follow. The stage times the result again from a fresh extraction.
+detailed route follow. The stage times the result again from a fresh extraction. The repair
+round has not yet completed on this design: in a trial it stopped in its detailed route with
+DRT-1231 (a pin without an access point on a net that the repair had not touched), and the
+stage does not yet remove such nets' wires and route again.
 
 Views
 -----

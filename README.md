@@ -70,6 +70,9 @@ Known weaknesses:
 - The clock insertion delay is 467 ps against 350 ps. Copying the unit clock gates to their
   register clusters took 34 ps off (cts_r8, not kept); the tree builder's five levels from the
   centre cost about 200 ps.
+- The ECO stage's repair round has not yet completed on this design. In a trial whose routed
+  hold was +0.7 ps it stopped in its detailed route with DRT-1231 (a pin without an access
+  point, on a net that the repair had not touched), which the stage does not handle.
 - The FP32 adder maps to about 3,000 cells, and its 25 instances make up over half the cell
   count. The outline follows from that netlist.
 - One mutant survives: bias macro 1 read on every bias read. The extra read lands in a register
