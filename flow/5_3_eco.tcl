@@ -35,8 +35,14 @@ proc net_pins {net} {
 # timing with extracted parasitics
 extract_corners $results/5_2_route.odb 5_3_eco_before
 report_stage_timing 5_3_eco_before {slow fast}
+# The first round runs on a miss or on less than these margins; later rounds run on a miss
+# only. The repair aims above the trigger, since the detailed route of a changed net can cost
+# a few picoseconds against the placement estimate that the resizer uses (eco_r3 lost 6.5 ps).
 set setup_margin 0
 set hold_margin 5
+set setup_target 8
+set hold_target 5
+set max_rounds 3
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
@@ -69,8 +75,17 @@ puts [format "routed: %d slew violations, worst slack %.1f%% of the limit, %d cl
 # The repair works on the extracted parasitics. Only new and resized cells move in legalization,
 # and every net whose pins changed loses its wires and is routed again from an incremental global
 # route.
-if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_ratio < $slew_margin / 100.0 ||
+# A round that leaves a miss (its detailed route moves the changed nets off the estimate) is
+# followed by another, up to max_rounds.
+set rounds 0
+while {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_ratio < $slew_margin / 100.0 ||
     [dict size $clock_sinks] > 0} {
+  if {$rounds == $max_rounds} {
+    puts "eco: $max_rounds repair rounds run, the last leaves a miss"
+    break
+  }
+  incr rounds
+  puts "eco: repair round $rounds"
   set pins_before [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -87,7 +102,7 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_ratio < 
   global_route -start_incremental
 
   repair_design -slew_margin $slew_margin -verbose
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+  repair_timing -setup_margin $setup_target -hold_margin $hold_target -repair_tns 100 -verbose
 
   # clock nets split at their slow sinks
   # The copy has the driver's master and inputs, so the moved sinks keep their arrival. The
@@ -100,13 +115,13 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_ratio < 
       }
     }
     set source [$driver getInst]
-    set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_split]
+    set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_split$rounds]
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
         [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       }
     }
-    set split_net [odb::dbNet_create $block ${name}_split]
+    set split_net [odb::dbNet_create $block ${name}_split$rounds]
     $split_net setSigType CLOCK
     [$copy findITerm [[$driver getMTerm] getName]] connect $split_net
     set x 0
@@ -206,12 +221,18 @@ if {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_ratio < 
   save_stage 5_3_eco
   extract_corners $results/5_3_eco.odb 5_3_eco
   report_stage_timing 5_3_eco {slow fast}
-  puts [format "after the repair round: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  set worst_setup [sta::worst_slack -max]
+  set worst_hold [sta::worst_slack -min]
+  puts [format "after repair round %d: setup %.1f ps, hold %.1f ps" $rounds $worst_setup $worst_hold]
   set clock_sinks [slow_clock_sinks $clock_slew_limit]
-  puts [format "after the repair round: %d slew violations, worst slack %.1f%% of the limit, %d clock nets over %.0f ps" \
-    [sta::max_slew_violation_count] [expr {100 * [sta::max_slew_check_slack_limit]}] [dict size $clock_sinks] \
-    $clock_slew_limit]
-} else {
+  set slew_ratio [sta::max_slew_check_slack_limit]
+  puts [format "after repair round %d: %d slew violations, worst slack %.1f%% of the limit, %d clock nets over %.0f ps" \
+    $rounds [sta::max_slew_violation_count] [expr {100 * $slew_ratio}] [dict size $clock_sinks] $clock_slew_limit]
+  # later rounds only for a miss
+  set hold_margin 0
+  set slew_margin 0
+}
+if {$rounds == 0} {
   save_stage 5_3_eco
 }
 file delete -force $results/5_3_eco_before.spef $results/5_3_eco.spef

@@ -44,3 +44,4 @@ repair_r7,synth_r2,repair,5.0,0.0,14.6,,,,141040,after cts_r21; 4561 hold buffer
 grt_r6,synth_r2,global route,3.7,0.0,14.6,0,,17787,141463,after repair_r7; +3.7 after hold repair and legalization; 262 hold buffers; clock 360.0 ps skew 58.6 ps with global-route parasitics (cts_r20 366.7 ps and 65.3 ps); SLVT 34.0%
 grt_r7,synth_r2,global route,-29.6,,-13.1,0,,,,banded grid of grid_r2 with the rail stack end cap of drc_r1 (flow 3c73a33) and the clock tree of route_r4; resizer -369.7 to -23.5 ps at SS; 1164 hold buffers; signoff --only ir cannot run before routing; not routed
 eco_r3,synth_r2,eco,-0.7,-0.7,3.5,,99,,141951,ECO round with slew repair and split clock nets (19983fe) on release 1.0's route: sign-off electrical and clocks pass; setup -0.7 ps at one endpoint; 99 markers after the round and 0 after the fill stage's clean-up
+eco_r4,synth_r2,eco,5.3,0.0,3.5,,95,,,repair to 8 ps above the 0 ps trigger with further rounds on a miss (eco4) on release 1.0 route: eco_r3 -0.7 to +5.3 ps at SS; one round; 95 markers left for the fill stage clean-up
