@@ -161,7 +161,8 @@ requirements, and the grid and clock tree were then redesigned. Each finding was
 it was acted on. DR-17 to DR-23 are the findings of that reading. The redesigned grid and clock
 distribution (the power grid and clock sections of the physical design, with their derivations)
 were then reviewed alone against the requirements, with worked cases; DR-24 to DR-31 are its
-findings. DR-32 comes from the sign-off of release 1.0.
+findings. DR-32 comes from the sign-off of release 1.0, and DR-33 to DR-35 from route_r5 and its
+sign-off (signoff_r4), the first run of the redesigned grid and tree together.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +234,9 @@ findings. DR-32 comes from the sign-off of release 1.0.
      - The grid misses 3% and the plan has no step that closes it: 4.2% on VDD and 4.6% on VSS
        with sign-off's currents, 3.2% on VDD with the specification's macro power.
      - high
-     - Open, listed in ``signoff/pending``. The next step is a grid denser over region A and
-       sparser elsewhere within the same 40% (a sheet model gives 28 to 16 mV at the north-west
-       corner for 1.8 times the metal over region A and 0.7 times elsewhere).
-     - sign-off's ir check
+     - The banded grid of grid_r2: denser over region A and sparser elsewhere within the same
+       40%. signoff_r4 reads 2.54% on VSS (passes) and 3.11% on VDD, at one tree buffer (DR-34).
+     - sign-off's ir check (signoff_r4)
    * - DR-25
      - VSS is the weak net at every die corner: the four corner bumps are VDD. The derivation
        had no case per net.
@@ -276,8 +276,9 @@ findings. DR-32 comes from the sign-off of release 1.0.
        SLVT ``BUFx12f`` trunk buffers would take about 10 ps off.
      - high
      - Open, listed in ``signoff/pending`` with the routed figure. The global-route stage now holds
-       the trunk and every H-tree level to M6 and M7 (cts_r21, 360.0 ps at global route).
-     - the clock report on the final SPEF
+       the trunk and every H-tree level to M6 and M7 (cts_r21, 360.0 ps at global route), but
+       routed on the banded grid that tree gave 398.0 ps (route_r5); see DR-35.
+     - the clock report on the final SPEF (route_r5)
    * - DR-31
      - The SLVT margin of 137 cells was quoted from a different database than the tree, and later
        repair adds SLVT cells.
@@ -290,5 +291,32 @@ findings. DR-32 comes from the sign-off of release 1.0.
        over 0.32 ns at SS and three register clock pins over 60 ps at TT in release 1.0.
      - high
      - The round repairs slew with a 10% margin and splits a clock net at its slow sinks with a
-       copy of its driver. Setup then missed by 0.7 ps at one endpoint, a pending row.
-     - sign-off's electrical, clocks and slack checks on the ECO database (eco_r3)
+       copy of its driver. Setup then missed by 0.7 ps at one endpoint (eco_r3), so the round now
+       repairs to 8 ps of setup and runs again on a miss (eco_r4: +5.3 ps).
+     - sign-off's electrical, clocks and slack checks on the ECO database (eco_r3, eco_r4) and
+       on the final views of route_r5 (signoff_r4: all three pass, setup +7.7 ps)
+   * - DR-33
+     - The tree's double-width M6 wire (64 nm) leaves 100 nm pads at the tree buffers' pins whose
+       ends are an even multiple of the 32 nm minimum width, which M6.W.3 forbids: ten markers
+       on 126 of 630 windows (signoff_r4).
+     - medium
+     - The tree's upper nets take three times the minimum width on M6 and M7, an odd multiple
+       (cts_r23). Open until a routed database of that tree passes the drc check.
+     - sign-off's drc check (``runs/cts_r23.rst``)
+   * - DR-34
+     - The grid estimate was taken on the placed design, without the tree: in signoff_r4 the
+       SLVT ``BUFx24`` tree buffer ``clock_tree_69``, the first cell of its row beside a macro
+       column, drops 19.6 mV (3.11%) on VDD, where its rail is fed from one side only.
+     - medium
+     - Open: keep the tree buffers off the ends of rows cut by a macro, or give those row ends a
+       rail stack of their own, and estimate the grid again after the tree.
+     - sign-off's ir check
+   * - DR-35
+     - The second level of the H-tree was left at minimum width: where its parts split into
+       taps, a second-level net carries up to 16 taps, and in route_r5 the farthest tap of
+       ``clock_tree_net_60`` saw 142.7 ps of slew. The extracted insertion delay was 398.0 ps,
+       over the 360.0 ps estimate of cts_r21.
+     - high
+     - The second level takes the upper levels' wide rule (cts_r22, cts_r23): 355.0 ps and
+       64.6 ps of skew at global route.
+     - the clock report on the final SPEF (``runs/cts_r23.rst``)

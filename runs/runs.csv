@@ -45,3 +45,7 @@ grt_r6,synth_r2,global route,3.7,0.0,14.6,0,,17787,141463,after repair_r7; +3.7 
 grt_r7,synth_r2,global route,-29.6,,-13.1,0,,,,banded grid of grid_r2 with the rail stack end cap of drc_r1 (flow 3c73a33) and the clock tree of route_r4; resizer -369.7 to -23.5 ps at SS; 1164 hold buffers; signoff --only ir cannot run before routing; not routed
 eco_r3,synth_r2,eco,-0.7,-0.7,3.5,,99,,141951,ECO round with slew repair and split clock nets (19983fe) on release 1.0's route: sign-off electrical and clocks pass; setup -0.7 ps at one endpoint; 99 markers after the round and 0 after the fill stage's clean-up
 eco_r4,synth_r2,eco,5.3,0.0,3.5,,95,,,repair to 8 ps above the 0 ps trigger with further rounds on a miss (eco4) on release 1.0 route: eco_r3 -0.7 to +5.3 ps at SS; one round; 95 markers left for the fill stage clean-up
+grt_r8,synth_r2,global route,-55.7,-226.6,14.8,0,,,,route_r5's global route: banded grid with the tree of cts_r21 (bf1af0b); -305.0 before repair and +5.0 after it; 351 hold buffers; clock 403.3 ps skew 102.2 ps with global-route parasitics
+route_r5,synth_r2,detailed route,-3.7,,2.8,0,0,,,banded grid and tree on M6-M7 routed together (bf1af0b); 0 markers after 18 iterations; 785132 um; extracted clock 411.4 ps skew 96.0 ps before the ECO round
+eco_r5,synth_r2,eco,7.7,0.0,3.5,,0,,141706,route_r5's ECO round: setup -3.7 to +7.7 ps; 2 hold buffers; 3 clock nets split; 24 nets routed again; 0 markers; SLVT 33.91%
+signoff_r4,synth_r2,signoff,7.7,0.0,3.5,0,10,17618,141706,SIGNOFF FAIL: ir (VDD 3.11% at one tree buffer at a row end; VSS 2.54% passes) and drc (M6.W.3 10 at double-width clock pads); slack fails only on the stale pending row; clock 398.0 ps skew 82.6 ps; SLVT 33.9%

@@ -14,77 +14,77 @@ lanes and 23 SRAM macros.
 The picture shows the routed design's cells by unit (clock buffers in red) and the 23 macros in
 grey.
 
-The design is not signed off. Release 1.0 (below) rebuilt the routed design of route_r4 from a
-clean checkout, and its sign-off, figure for figure that of signoff_r3, passes function,
-equivalence, LVS, the routing check and timing in both modes at SS, TT and FF. It leaves open
-the IR drop (4.22% on VDD, 4.63% on VSS), DRC rule V1.S.3, the slew of seven data pins and three
-clock pins, and the clock insertion delay (382.6 ps against 350 ps). Since the release the flow
-carries a fix for each, every one judged short of a full run. The rail stacks' 6 nm M2 end cap
-clears V1.S.3 on the placed design and on the release route with its pads widened (drc_r1). The
-ECO round's slew repair and split clock nets pass sign-off's electrical and clocks checks on the
-release route but miss setup by 0.7 ps at one endpoint (eco_r3). The banded grid is estimated at
-2.58% and 2.70% on the placed design (grid_r2) and reaches global route with no overflow
-(grt_r7). The tree routed on M6 and M7 gives 360.0 ps at global route (cts_r21). No run has yet
-routed these together. Every open item stands in `signoff/pending` with its figure and cause.
+The design is not signed off. route_r5, the flow of commit bf1af0b, routes the banded grid, the
+tree on M6 and M7 and the ECO round's repairs together, and its sign-off (signoff_r4) passes
+function, equivalence, LVS, the routing check, the clock and electrical checks and timing in both
+modes at SS, TT and FF (setup +7.7 ps, hold +3.5 ps). It fails on two items: the static drop on
+VDD is 3.11% against 3% at one spot (a clock tree buffer at the end of a row beside a macro;
+VSS passes at 2.54%), and DRC rule M6.W.3 marks ten pads of the clock tree's double-width M6
+wire. The own clock report fails as well: 398.0 ps of insertion delay against 350 ps and
+82.6 ps of skew against 80 ps. Every open item stands in `signoff/pending` with its figure and
+cause. The flow on branch `clk4` (not yet in the main line; see `runs/cts_r23.rst`) widens the
+tree's upper nets to three times the minimum width and gives them to the second level as well.
 RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
 294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
 
 Targets and results
 -------------------
 
-Figures come from the runs named in `runs/runs.csv`, on the RTL of commit 3139f16: route_r4 is
-the flow of commit 5da3689 (`runs/route_r4.rst`), and signoff_r3 is the full sign-off of its
+Figures come from the runs named in `runs/runs.csv`, on the RTL of commit 3139f16: route_r5 is
+the flow of commit bf1af0b (`runs/route_r5.rst`), and signoff_r4 is the full sign-off of its
 views. SS is 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +6.0 ps (func, SS), +227.2 ps at TT, +289.2 ps at FF; shift +4.53 ns; -0.7 ps at one endpoint after the ECO round of eco_r3 (**open item**) | signoff_r3, eco_r3 |
-| hold | no violation, 8 ps uncertainty | +5.1 ps (func and shift, FF); +19.9 ps at TT, +35.3 ps at SS | signoff_r3 |
-| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r3 |
-| clock pins | slew at most 60 ps, port skew | 3 of 9,940 clock pins over 60 ps at TT, worst 82.3 ps on the `reg_clk` tree; none after the ECO round of eco_r3 | signoff_r3, eco_r3 |
-| slew, load and fanout | the libraries' and the SDC's limits | 7 pins over the 0.32 ns slew limit at SS in the reducer; none after the ECO round of eco_r3 | signoff_r3, eco_r3 |
-| function | bench, coverage, mutants, gate-level runs | PASS; one mutant survives (listed below) | signoff_r3 |
-| equivalence | final netlist equals synthesis and RTL | PASS, with 483 copied clock gates | signoff_r3 |
-| routing check | no marker, open or short | PASS (one VDD to VSS short in signoff_r2) | signoff_r3 |
-| DRC | no class beyond a stock block's | one class on 126 of 630 windows: V1.S.3 (16); M6.AUX.3, V6.S.1-2-3 and M5.W.3 of signoff_r2 are gone. With the rail stacks' 6 nm M2 end cap, none on the placed database and none on the release route with its pads widened (not yet routed with the new stack) | signoff_r3, drc_r1 |
-| LVS | every pin on its net | PASS, no short (one VDD to VSS short in signoff_r2) | signoff_r3 |
-| static IR drop | at most 3% per rail | VDD 4.22%, VSS 4.63% (**missed**; 27.5% and 62.2% in signoff_r1); the banded grid is estimated at 2.58% and 2.70% on the placed design | signoff_r3, grid_r2 |
-| power | reported only | 146.1 mW on the sustained workload, 101.5 mW of it in the macros | signoff_r3 |
-| clock insertion delay | at most 350 ps | 382.6 ps at SS with the final SPEF (**missed**, see `runs/cts_r1.rst`); 467.1 ps in route_r3; 360.0 ps at global route with the tree on M6 and M7, not yet routed | route_r4 (`make clock-report`), cts_r21 |
-| clock skew | at most 80 ps | 74.6 ps | route_r4 |
-| SLVT share | at most 35% of cells | 33.9% of 141,948 cells | route_r4 (`make vt-share`) |
+| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +7.7 ps (func, SS; +6.0 ps in signoff_r3) | signoff_r4 |
+| hold | no violation, 8 ps uncertainty | +3.5 ps (worst corner; +5.1 ps in signoff_r3) | signoff_r4 |
+| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r4 |
+| clock pins | slew at most 60 ps, port skew | PASS (3 clock pins over 60 ps in signoff_r3) | signoff_r4 |
+| slew, load and fanout | the libraries' and the SDC's limits | PASS (7 pins over the slew limit in signoff_r3) | signoff_r4 |
+| function | bench, coverage, mutants, gate-level runs | PASS; one mutant survives (listed below) | signoff_r4 |
+| equivalence | final netlist equals synthesis and RTL | PASS | signoff_r4 |
+| routing check | no marker, open or short | PASS | signoff_r4 |
+| DRC | no class beyond a stock block's | one class on 126 of 630 windows: M6.W.3 (10), at pads of the clock tree's double-width M6 wire (**open**); V1.S.3 (16 in signoff_r3) is gone | signoff_r4 |
+| LVS | every pin on its net | PASS, no short | signoff_r4 |
+| static IR drop | at most 3% per rail | VDD 3.11% (19.6 mV at one tree buffer, **missed**), VSS 2.54% (4.22% and 4.63% in signoff_r3) | signoff_r4 |
+| power | reported only | 146.3 mW on the sustained workload | signoff_r4 |
+| clock insertion delay | at most 350 ps | 398.0 ps at SS with the final SPEF (**missed**; 382.6 ps in route_r4) | route_r5 (`make clock-report`) |
+| clock skew | at most 80 ps | 82.6 ps (**missed**; 74.6 ps in route_r4) | route_r5 (`make clock-report`) |
+| SLVT share | at most 35% of cells | 33.9% of 141,706 cells | route_r5 (`make vt-share`) |
 | outline | 1.4:1 at 48% starting utilization | 294.192 x 209.520 um (1.404:1), 48.0% | synth_r2 |
-| global route | no overflow | 0 overflow, M2 37%, M3 31% | route_r4 |
-| detailed route | no marker | 0 router markers after 9 iterations, and 0 after the ECO round's clean-up | route_r4 |
-| grid track share | at most 40% of M6 and M7 | M6 38.9%, M7 35.2% of track length, via pads counted; M6 39.7%, M7 39.7% with the banded grid | route_r4 (`make grid-share`), grid_r2 |
-| no shapes on M8, M9 or their vias | none | none in the GDS | route_r4 (`make gds-layers`) |
-| scan | eight chains, shift through every chain | PASS, 8 chains, 9,936 flops, 0 mismatches on the final netlist | route_r4 (`make scan-shift`) |
-| reset | no control output unknown after reset | PASS, 322 checks | route_r3 (`make reset-xcheck`, RTL only) |
+| global route | no overflow | 0 overflow, M2 37.5%, M3 32.3% | grt_r8 |
+| detailed route | no marker | 0 router markers after 18 iterations, and 0 after the ECO round | route_r5, eco_r5 |
+| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% of track length, via pads counted | route_r5 (`make grid-share`) |
+| no shapes on M8, M9 or their vias | none | none in the GDS | route_r5 (`make gds-layers`) |
+| scan | eight chains, shift through every chain | PASS, 8 chains, 9,936 flops, 0 mismatches on the final netlist | route_r5 (`make scan-shift`) |
+| reset | no control output unknown after reset | PASS, 322 checks | route_r5 (`make reset-xcheck`, RTL only) |
 | throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | `+test=workload` |
 | dS latency | at most 10 cycles | 8 cycles from the first dP beat | `+test=latency` |
 | accumulator read to write-back | at most 6 cycles | 5 cycles | `tests/unit/reducer_tb.sv` |
-| cells | about 50,000 (estimate) | 133,653 at synthesis (LANES = 16, see `runs/synth_r1.rst`), 141,948 placed | synth_r2, route_r4 |
+| cells | about 50,000 (estimate) | 133,653 at synthesis (LANES = 16, see `runs/synth_r1.rst`), 141,706 placed | synth_r2, route_r5 |
 
 Known weaknesses:
 
-- The power grid misses the IR-drop limit in sign-off: 4.22% on VDD and 4.63% on VSS (signoff_r3), worst at the register file and at the K macro in the north-west corner. The banded grid of grid_r2 is estimated at 2.58% and 2.70% on the placed design (`runs/grid_r2.rst`); it has not yet been routed or signed off.
-- The tie straps take 39.7% of M6 against the 40% limit, and over the macros they take M6 from
-  the nets that cross the macro columns; the first global-route timing was 250 ps short there.
-- The clock insertion delay is 382.6 ps against 350 ps with the tree of release 1.0. The tree on
-  M6 and M7 (cts_r21) gives 360.0 ps at global route, and the routed figure of the old tree was
-  78.6 ps under its global-route figure, but nothing yet shows the same for M6 and M7.
+- The VDD drop misses 3% at one spot: the SLVT `BUFx24` tree buffer `clock_tree_69`, the first
+  cell of its row beside a macro column, where the rail is fed from one side only (19.6 mV,
+  `runs/route_r5.rst`). The grid estimate (2.58%, grid_r2) was taken on the placed design
+  before the tree existed; two more tree buffers at row ends come next at 17.8 mV.
+- The clock tree's double-width M6 wire leaves pads whose width is an even multiple of the
+  minimum, which M6.W.3 forbids (10 markers in a fifth of the die, about 50 expected in all).
+- The clock insertion delay is 398.0 ps and the skew 82.6 ps with the tree of cts_r21 on the
+  banded grid. Its second-level nets are at minimum width, and the latest branch crosses one
+  with 142.7 ps of slew at its far tap.
+- The tie straps take 39.7% of M6 and M7 against the 40% limit. `scripts/grid_share.py` counts
+  wires and via pads from the grid database but not the via shapes themselves.
 - Two router vias stand about 18 nm, corner to corner, from V1 cuts inside `ICGx8DC` clock gate
   copies, under the 23 nm of V1.S.2, in windows that sign-off did not draw (`runs/drc_r1.rst`).
-- The ECO round's slew repair (eco_r3) leaves setup 0.7 ps short at one endpoint, since the
-  detailed route of the changed nets costs setup after the round's repair and the round does not
-  time and repair again. Its copies of two clock gates load the gates' enable nets, whose full
-  reroute left 99 markers that only the fill stage's clean-up removed.
-- The fixes made since release 1.0 have not been routed together. With the banded grid the
-  global route of grt_r7 ended at -29.6 ps of setup at SS and -13.1 ps of hold at FF, before the
-  ECO round, and sign-off's IR check cannot run before routing.
-- The ECO round's detailed route stops at its iteration cap with markers left (15 in route_r4),
-  and the fill stage routes their nets again. The routing stage's own repair round reads marked
-  net names as a list, which drops their escaped brackets; it was not needed in route_r4.
+- The ECO round's copies of clock gates load the gates' enable nets, which are then routed again
+  in full (95 markers in eco_r4 on release 1.0's route, left to the fill stage's clean-up; none in
+  eco_r5). The round's second and third passes have not yet run in any build.
+- The ECO and clean-up routes give clock nets M4 to M7, not the tree's M6 and M7; only nets
+  that the round changes are routed again.
+- The routing stage's own repair round reads marked net names as a list, which drops their
+  escaped brackets; it was not needed in route_r4 or route_r5.
 - The FP32 adder maps to about 3,000 cells, and its 25 instances make up over half the cell
   count. The outline follows from that netlist.
 - One mutant survives: bias macro 1 read on every bias read. The extra read lands in a register
@@ -95,6 +95,8 @@ Known weaknesses:
   library (STA-1111), so hold at FF through those cells rests on that view.
 - The SRAM timing views are typical only, and every macro figure rests on the SDC's 50% late
   derate, so those paths are estimates. Macro power is Liberty's.
+- route_r5 took its stages up to placement from another build folder with the same input hashes;
+  no clean-checkout `make signoff` has run since release 1.0.
 
 Release 1.0
 -----------
