@@ -317,6 +317,7 @@ sign-off (signoff_r4), the first run of the redesigned grid and tree together.
        ``clock_tree_net_60`` saw 142.7 ps of slew. The extracted insertion delay was 398.0 ps,
        over the 360.0 ps estimate of cts_r21.
      - high
-     - The second level takes the upper levels' wide rule (cts_r22, cts_r23): 355.0 ps and
-       64.6 ps of skew at global route.
-     - the clock report on the final SPEF (``runs/cts_r23.rst``)
+     - Tried: the second level at the upper levels' wide rule (cts_r22, cts_r23) gave 355.0 ps
+       at global route but 409.6 ps routed, since the wider first-level net left M6 and M7 for
+       M5 and M4. Not taken; open in ``signoff/pending``.
+     - the clock report on the extracted route (``runs/cts_r23.rst``)

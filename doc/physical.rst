@@ -420,6 +420,19 @@ cts_r21 (estimates, runs cts_r20 and cts_r21). Nothing shows that the global rou
 and M7 as it does M4 and M5, so whether the routed tree meets the limit is open until the
 design is routed.
 
+Routed on the banded grid (route_r5), the tree of cts_r21 gives 411.4 ps before the ECO round
+and 398.0 ps with 82.6 ps of skew on the final SPEF: the global route's 403.3 ps for the same
+database was close, and the 360.0 ps of cts_r21 had been taken on the earlier grid. The latest
+branch now runs through the second-level net ``clock_tree_net_60`` at minimum width (ten taps on
+230 um, 46.7 ps of wire and 142.7 ps of slew at the far tap). Giving the second level the wide
+rule at three times the minimum width (cts_r23) read 355.0 ps at global route but 409.6 ps
+routed: the wider first-level net no longer fits between the M6 and M7 straps over the west
+column and drops to M5 and M4, and the second-level net kept its delay
+(``runs/cts_r23.rst``). The global route's figure for wide clock nets on this grid is therefore
+no estimate of the routed one. The limit of 350 ps stays open: each of the seven stages costs 32
+to 60 ps at SS, the two trunk stages take 131 ps to reach the root, and the wire of the first
+and second levels adds 30 to 60 ps on the latest branches.
+
 The stage count stays at seven below the port's driving cell. One trunk buffer for the 245 um
 from the pin to the root would see about 2 kohm and 40 fF of double-width wire, about 65 ps of
 Elmore delay on the wire alone and about 140 ps of slew at the root, against 86 ps for the two

@@ -49,3 +49,7 @@ grt_r8,synth_r2,global route,-55.7,-226.6,14.8,0,,,,route_r5's global route: ban
 route_r5,synth_r2,detailed route,-3.7,,2.8,0,0,,,banded grid and tree on M6-M7 routed together (bf1af0b); 0 markers after 18 iterations; 785132 um; extracted clock 411.4 ps skew 96.0 ps before the ECO round
 eco_r5,synth_r2,eco,7.7,0.0,3.5,,0,,141706,route_r5's ECO round: setup -3.7 to +7.7 ps; 2 hold buffers; 3 clock nets split; 24 nets routed again; 0 markers; SLVT 33.91%
 signoff_r4,synth_r2,signoff,7.7,0.0,3.5,0,10,17618,141706,SIGNOFF FAIL: ir (VDD 3.11% at one tree buffer at a row end; VSS 2.54% passes) and drc (M6.W.3 10 at double-width clock pads); slack fails only on the stale pending row; clock 398.0 ps skew 82.6 ps; SLVT 33.9%
+cts_r22,synth_r2,clock tree,,,,,,,,second-level H-tree nets at the double-width rule (clk4 41141e5); global route -31.2 ps setup and +14.8 ps hold; detailed route stopped when M6.W.3 showed the rule's width breaks the deck
+cts_r23,synth_r2,clock tree,,,,,,,,tree's wide rule at three times the minimum width on M6-M7 with the second level included (clk4 6530b17)
+grt_r9,synth_r2,global route,-3.3,-3.3,14.8,0,,,,after cts_r23; clock 355.0 ps skew 64.6 ps with global-route parasitics (grt_r8 403.3 ps and 102.2 ps)
+route_r6,synth_r2,detailed route,33.1,,-14.5,0,0,,,after grt_r9; extracted clock 409.6 ps skew 86.8 ps before the ECO round (route_r5 411.4 ps and 96.0 ps): the first-level net left M6-M7 for M5-M4; not taken

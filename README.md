@@ -22,8 +22,9 @@ VDD is 3.11% against 3% at one spot (a clock tree buffer at the end of a row bes
 VSS passes at 2.54%), and DRC rule M6.W.3 marks ten pads of the clock tree's double-width M6
 wire. The own clock report fails as well: 398.0 ps of insertion delay against 350 ps and
 82.6 ps of skew against 80 ps. Every open item stands in `signoff/pending` with its figure and
-cause. The flow on branch `clk4` (not yet in the main line; see `runs/cts_r23.rst`) widens the
-tree's upper nets to three times the minimum width and gives them to the second level as well.
+cause. Widening the tree's second level as well, at three times the minimum width (cts_r23 on
+branch `clk4`), gave 355.0 ps at global route but 409.6 ps routed, and is not in the main line
+(`runs/cts_r23.rst`).
 RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
 294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
 
@@ -73,7 +74,8 @@ Known weaknesses:
   minimum, which M6.W.3 forbids (10 markers in a fifth of the die, about 50 expected in all).
 - The clock insertion delay is 398.0 ps and the skew 82.6 ps with the tree of cts_r21 on the
   banded grid. Its second-level nets are at minimum width, and the latest branch crosses one
-  with 142.7 ps of slew at its far tap.
+  with 142.7 ps of slew at its far tap; widening them (cts_r23) made the routed tree slower.
+  Three structures have now missed (`signoff/pending`).
 - The tie straps take 39.7% of M6 and M7 against the 40% limit. `scripts/grid_share.py` counts
   wires and via pads from the grid database but not the via shapes themselves.
 - Two router vias stand about 18 nm, corner to corner, from V1 cuts inside `ICGx8DC` clock gate
