@@ -300,9 +300,10 @@ sign-off (signoff_r4), the first run of the redesigned grid and tree together.
        ends are an even multiple of the 32 nm minimum width, which M6.W.3 forbids: ten markers
        on 126 of 630 windows (signoff_r4).
      - medium
-     - The tree's upper nets take three times the minimum width on M6 and M7, an odd multiple
-       (cts_r23). Open until a routed database of that tree passes the drc check.
-     - sign-off's drc check (``runs/cts_r23.rst``)
+     - Three times the minimum width on M6 and M7, an odd multiple, passes the drc check
+       (cts_r23), but there the first-level net left M6 and M7 and the tree got slower. Open for
+       the main line's tree: the rule's width and the grid's gaps must be chosen together.
+     - sign-off's drc check on the GDS of cts_r23 (PASS, ``runs/cts_r23.rst``)
    * - DR-34
      - The grid estimate was taken on the placed design, without the tree: in signoff_r4 the
        SLVT ``BUFx24`` tree buffer ``clock_tree_69``, the first cell of its row beside a macro

@@ -80,10 +80,29 @@ therefore not taken into the main line. The global route's estimate of the tree 
 not a guide to the routed figure on this grid: it read 355.0 ps where the route gave 409.6 ps,
 and 403.3 ps for route_r5's tree where the route gave 411.4 ps.
 
+The rest of the flow ran on the same build (ECO, fill, final, GDS), and sign-off's drc check ran
+alone on its GDS (``signoff run --only drc`` with its own ``--out``):
+
+.. code-block:: text
+
+   routed: setup 33.1 ps, hold -14.5 ps
+   eco: 77 nets to route again
+   after repair round 1: setup 33.8 ps, hold 2.8 ps
+   routing clean-up: 68 markers on 56 signal nets
+   routing clean-up: 0 markers left
+   6_final: worst slack max 34.0, worst slack min 2.0
+   clock_report: insertion delay 409.5 ps (limit 350), skew 86.8 ps (limit 80)
+   PASS  drc          3 of 3 items passed, 402 s
+   SIGNOFF PARTIAL abg_tile (not signed off): 1 passed; not run: ...
+
+At three times the width the tree leaves no M6.W.3 or M7.W.3 marker in the 126 sampled windows,
+and no other class beyond a stock block's. Setup at SS has 34 ps of margin on this tree, against
+7.7 ps in route_r5.
+
 What failed or was not checked
 ------------------------------
 
-The insertion delay and skew miss with cts_r23 as with cts_r21. Whether M6.W.3 is gone at three
-times the width is given below from sign-off's drc check, if it ran in time. The segment widths
-of the wide nets in the routed database and the router's layer choice for wide nets were not
-examined.
+The insertion delay and skew miss with cts_r23 (409.5 ps, 86.8 ps on the final SPEF) as with
+cts_r21 (398.0 ps, 82.6 ps). Only the drc check of sign-off ran on this design; IR drop, timing
+sign-off and the rest did not. The segment widths of the wide nets in the routed database and
+the router's layer choice for wide nets were not examined.

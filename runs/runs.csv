@@ -53,3 +53,4 @@ cts_r22,synth_r2,clock tree,,,,,,,,second-level H-tree nets at the double-width 
 cts_r23,synth_r2,clock tree,,,,,,,,tree's wide rule at three times the minimum width on M6-M7 with the second level included (clk4 6530b17)
 grt_r9,synth_r2,global route,-3.3,-3.3,14.8,0,,,,after cts_r23; clock 355.0 ps skew 64.6 ps with global-route parasitics (grt_r8 403.3 ps and 102.2 ps)
 route_r6,synth_r2,detailed route,33.1,,-14.5,0,0,,,after grt_r9; extracted clock 409.6 ps skew 86.8 ps before the ECO round (route_r5 411.4 ps and 96.0 ps): the first-level net left M6-M7 for M5-M4; not taken
+eco_r6,synth_r2,eco,33.8,0.0,2.8,,68,,,route_r6's ECO round: hold -14.5 to +2.8 ps; 77 nets routed again; 68 markers to the fill stage's clean-up (0 left); final clock 409.5 ps skew 86.8 ps; sign-off drc check PASS (no M6.W.3) on its GDS

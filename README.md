@@ -72,6 +72,8 @@ Known weaknesses:
   before the tree existed; two more tree buffers at row ends come next at 17.8 mV.
 - The clock tree's double-width M6 wire leaves pads whose width is an even multiple of the
   minimum, which M6.W.3 forbids (10 markers in a fifth of the die, about 50 expected in all).
+  Three times the width passes the drc check (cts_r23) but slowed that tree, so the main line
+  keeps the double width for now.
 - The clock insertion delay is 398.0 ps and the skew 82.6 ps with the tree of cts_r21 on the
   banded grid. Its second-level nets are at minimum width, and the latest branch crosses one
   with 142.7 ps of slew at its far tap; widening them (cts_r23) made the routed tree slower.
