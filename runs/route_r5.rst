@@ -159,5 +159,5 @@ What failed or was not checked
 Sign-off fails on the VDD drop (3.11%) and on M6.W.3; the slack and VSS failures are pending rows
 that no longer fail and are removed. The own clock report fails on insertion delay and skew. The
 whole die was not run through DRC (126 of 630 windows). The stages up to placement came from
-another build folder, not from a clean checkout. The fix of the tree (cts_r23) was run only to
-global route and detailed route in a build of its own (``runs/cts_r23.rst``).
+another build folder, not from a clean checkout. The wider tree of cts_r23 ran to GDS in a build of
+its own and only through sign-off's drc check (``runs/cts_r23.rst``).
