@@ -403,8 +403,10 @@ foreach buffer [concat $trunk_buffers [lindex $tree_buffers end]] {
   $buffer setPlacementStatus FIRM
 }
 
-# The trunk, the root's branches and the first level's take twice the width and spacing on M6
-# and M7, where the global-route stage puts them.
+# The trunk and the nets of the root and of the first and second levels take twice the width
+# and spacing on M6 and M7, where the global-route stage puts them. A second-level net carries
+# up to 16 taps where its parts are split, and at minimum width its farthest tap saw 142.7 ps
+# of slew and 46.7 ps of wire at SS on route_r5's extraction.
 set widths {}
 set spacings {}
 foreach layer_name {M2 M3 M4 M5 M6 M7} {
@@ -414,7 +416,8 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
   lappend spacings $layer_name [expr {$factor * [microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net [concat [lrange $trunk_nets 1 end] [dict get $level_nets 0] [dict get $level_nets 1]] {
+foreach net [concat [lrange $trunk_nets 1 end] [dict get $level_nets 0] [dict get $level_nets 1] \
+    [dict get $level_nets 2]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
