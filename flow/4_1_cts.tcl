@@ -403,17 +403,19 @@ foreach buffer [concat $trunk_buffers [lindex $tree_buffers end]] {
   $buffer setPlacementStatus FIRM
 }
 
-# The trunk and the nets of the root and of the first and second levels take twice the width
-# and spacing on M6 and M7, where the global-route stage puts them. A second-level net carries
-# up to 16 taps where its parts are split, and at minimum width its farthest tap saw 142.7 ps
-# of slew and 46.7 ps of wire at SS on route_r5's extraction.
+# The trunk and the nets of the root and of the first and second levels take three times the
+# width and twice the spacing on M6 and M7, where the global-route stage puts them. A
+# second-level net carries up to 16 taps where its parts are split, and at minimum width its
+# farthest tap saw 142.7 ps of slew and 46.7 ps of wire at SS on route_r5's extraction. The
+# width is an odd multiple of the minimum, since M6.W.3 and M7.W.3 forbid even multiples: at
+# twice the width the router's short pads at the tree buffers' pins broke M6.W.3 (signoff_r4).
 set widths {}
 set spacings {}
 foreach layer_name {M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set factor [expr {$layer_name in {M6 M7} ? 2 : 1}]
-  lappend widths $layer_name [expr {$factor * [microns [$layer getWidth]]}]
-  lappend spacings $layer_name [expr {$factor * [microns [$layer getSpacing]]}]
+  set wide [expr {$layer_name in {M6 M7}}]
+  lappend widths $layer_name [expr {($wide ? 3 : 1) * [microns [$layer getWidth]]}]
+  lappend spacings $layer_name [expr {($wide ? 2 : 1) * [microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net [concat [lrange $trunk_nets 1 end] [dict get $level_nets 0] [dict get $level_nets 1] \
