@@ -19,7 +19,13 @@ proc box_centre {box} {
 }
 
 # The macros and their halo are no place for a clock cell. A point inside one moves to the
-# nearest free point beside it, within the core.
+# nearest free point beside it, within the core. A point moved east or west of a macro lands
+# side_margin beyond the halo, 1 um unless the caller asks for more. The tree and trunk
+# buffers ask for tree_side_margin: a row's M1 rail ends at the halo, so a cell between the
+# halo and the first M7 strap crossing of its net draws its current from one side only. At
+# 1 um, the BUFx24 clock_tree_69 sat 2 to 3.5 um west of its rail's first VDD crossing and
+# read the design's worst static drop, 19.6 mV against 18.9 (signoff_r4). At 5 um, one strap
+# pitch of the widest band, the cell's centre has a crossing of each net on either side.
 set macro_boxes {}
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [macro_instances] {
@@ -38,7 +44,9 @@ proc inside_macro {x y} {
   return {}
 }
 
-proc free_point {x y} {
+set tree_side_margin 5000
+
+proc free_point {x y {side_margin 1000}} {
   set core $::core
   set margin 1000
   set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
@@ -50,7 +58,7 @@ proc free_point {x y} {
   lassign $box x0 y0 x1 y1
   set best {}
   set best_distance 0
-  foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+  foreach candidate [list [list [expr {$x0 - $side_margin}] $y] [list [expr {$x1 + $side_margin}] $y] \
                        [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
     lassign $candidate cx cy
     if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} {
@@ -72,8 +80,8 @@ proc free_point {x y} {
 }
 
 # place a cell centred on a point, off the macros
-proc place_cell {inst x y} {
-  lassign [free_point $x $y] x y
+proc place_cell {inst x y {side_margin 1000}} {
+  lassign [free_point $x $y $side_margin] x y
   set master [$inst getMaster]
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
@@ -350,7 +358,7 @@ proc tree_node {level column row} {
   foreach load $loads {
     [lindex $load 0] connect $net
   }
-  place_cell $buffer $x $y
+  place_cell $buffer $x $y $::tree_side_margin
   lappend tree_buffers $buffer
   lappend tree_nets $net
   dict lappend level_nets $level $net
@@ -391,7 +399,8 @@ for {set index 0} {$index < $trunk_count} {incr index} {
   set net [clock_net clk_trunk_net_$index]
   [$buffer findITerm A] connect [lindex $trunk_nets end]
   [$buffer findITerm Y] connect $net
-  place_cell $buffer [expr {[lindex $location 0] * $dbu}] [expr {[lindex $location 1] * $dbu}]
+  place_cell $buffer [expr {[lindex $location 0] * $dbu}] [expr {[lindex $location 1] * $dbu}] \
+    $tree_side_margin
   lappend trunk_buffers $buffer
   lappend trunk_nets $net
   puts [format "trunk buffer clk_trunk_%d at %.2f %.2f" $index {*}$location]
