@@ -253,6 +253,17 @@ unit clock gate, which the clock tree later copies, and 15.8 mV at the north-wes
 against 4.22% and 4.63% for grid_r1's grid in signoff_r3. These are estimates, since the
 instance powers are the workload's totals spread by a default activity, not sign-off's own.
 
+Row ends beside a macro are the grid's weak cells. A row's M1 rail stops at the macro's halo, so
+a cell between the halo and the rail's first strap crossing of its net draws its current from
+one side only. That estimate was taken before the clock tree existed, and on route_r5
+(signoff_r4) the one spot over 3% was such a cell: the SLVT ``BUFx24`` tree buffer
+``clock_tree_69``, placed 1 um beyond the halo of a Q macro and 2 to 3.5 um west of its rail's
+first VDD crossing, at 19.6 mV. The clock stage therefore places a tree or trunk buffer that it
+moves east or west of a macro 5 um beyond the halo, one strap pitch of the widest M7 band, so that
+a crossing of each net lies on either side of it. With sign-off's instance powers of signoff_r4,
+sign-off's IR solver gives 17.4 mV worst on VDD on the clock-tree database with the buffers so
+placed, against 20.1 mV with them at 1 um (``runs/cts_r24.rst``).
+
 Track share
 ~~~~~~~~~~~
 

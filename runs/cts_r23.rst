@@ -70,15 +70,20 @@ Result
 ------
 
 The global route promised 48 ps (403.3 to 355.0 ps) and the routed tree gave none of it. At three
-times the width the first-level net ``clock_tree_net_69`` no longer fits between the banded
-grid's M6 and M7 straps over the west column: it took 82.4 um of M5 and 24.5 um of M4 at minimum
-width (41.8 and 7.1 um in route_r5), and its wire to the next level went from 21.5 to 33.1 ps.
-The second-level net ``clock_tree_net_60`` got the wide rule but kept its delay (46.7 to 49.6 ps,
-slew 142.7 to 151.0 ps), although 144 um of its 230 um lie on M7; whether the router drew the
-rule's width on every segment was not checked. The trunk gained 7 ps. The tree of cts_r23 is
-therefore not taken into the main line. The global route's estimate of the tree on M6 and M7 is
-not a guide to the routed figure on this grid: it read 355.0 ps where the route gave 409.6 ps,
-and 403.3 ps for route_r5's tree where the route gave 411.4 ps.
+times the width the first-level net ``clock_tree_net_69`` no longer fits between the banded grid's
+M6 and M7 straps over the west column: it took 82.4 um of M5 and 24.5 um of M4 at minimum width
+(41.8 and 7.1 um in route_r5), and its wire to the next level went from 21.5 to 33.1 ps. The
+second-level net ``clock_tree_net_60`` got the wide rule but kept its delay (46.7 to 49.6 ps, slew
+142.7 to 151.0 ps), although 144 um of its 230 um lie on M7. The router drew the rule's width on
+every M6 and M7 segment: read from cts_r23's final database (``6_final.odb``, by the wire path
+shapes of each net), all M6 and M7 wire of ``clock_tree_net_60``, ``clock_tree_net_69`` and the
+root's net ``clock_tree_net_160`` is 96 nm wide, and their M4 and M5 wire (17.6 and 9.2 um, 24.7 and
+82.5 um, 25.3 and 9.0 um) is at the minimum width of 24 nm. The trunk gained 7 ps. The tree of
+cts_r23 was therefore not taken into the main line at first; it was merged later (commit 3880f6d),
+since its drc check passes and its setup margin is 34 ps, and its insertion delay misses as
+cts_r21's does (``runs/cts_r24.rst``). The global route's estimate of the tree on M6 and M7 is not a
+guide to the routed figure on this grid: it read 355.0 ps where the route gave 409.6 ps, and 403.3
+ps for route_r5's tree where the route gave 411.4 ps.
 
 The rest of the flow ran on the same build (ECO, fill, final, GDS), and sign-off's drc check ran
 alone on its GDS (``signoff run --only drc`` with its own ``--out``):
@@ -104,5 +109,6 @@ What failed or was not checked
 
 The insertion delay and skew miss with cts_r23 (409.5 ps, 86.8 ps on the final SPEF) as with
 cts_r21 (398.0 ps, 82.6 ps). Only the drc check of sign-off ran on this design; IR drop, timing
-sign-off and the rest did not. The segment widths of the wide nets in the routed database and
-the router's layer choice for wide nets were not examined.
+sign-off and the rest did not. The router's layer choice for wide nets was not examined. A later
+``signoff run --only ir`` on its final views read 3.20% (20.1 mV) on VDD at ``clock_tree_69``
+and 2.54% on VSS (``runs/cts_r24.rst``).
