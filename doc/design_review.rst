@@ -162,7 +162,9 @@ it was acted on. DR-17 to DR-23 are the findings of that reading. The redesigned
 distribution (the power grid and clock sections of the physical design, with their derivations)
 were then reviewed alone against the requirements, with worked cases; DR-24 to DR-31 are its
 findings. DR-32 comes from the sign-off of release 1.0, and DR-33 to DR-35 from route_r5 and its
-sign-off (signoff_r4), the first run of the redesigned grid and tree together.
+sign-off (signoff_r4), the first run of the redesigned grid and tree together. The fixes of DR-33
+and DR-34 were signed off in signoff_r5, the sign-off of one ``make signoff`` from a clean
+checkout (route_r7).
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +237,9 @@ sign-off (signoff_r4), the first run of the redesigned grid and tree together.
        with sign-off's currents, 3.2% on VDD with the specification's macro power.
      - high
      - The banded grid of grid_r2: denser over region A and sparser elsewhere within the same
-       40%. signoff_r4 reads 2.54% on VSS (passes) and 3.11% on VDD, at one tree buffer (DR-34).
-     - sign-off's ir check (signoff_r4)
+       40%. signoff_r4 read 2.54% on VSS (passes) and 3.11% on VDD, at one tree buffer (DR-34);
+       with that buffer moved, signoff_r5 reads 2.76% on VDD and 2.54% on VSS.
+     - sign-off's ir check (signoff_r4, signoff_r5)
    * - DR-25
      - VSS is the weak net at every die corner: the four corner bumps are VDD. The derivation
        had no case per net.
@@ -277,8 +280,9 @@ sign-off (signoff_r4), the first run of the redesigned grid and tree together.
      - high
      - Open, listed in ``signoff/pending`` with the routed figure. The global-route stage now holds
        the trunk and every H-tree level to M6 and M7 (cts_r21, 360.0 ps at global route), but
-       routed on the banded grid that tree gave 398.0 ps (route_r5); see DR-35.
-     - the clock report on the final SPEF (route_r5)
+       routed on the banded grid that tree gave 398.0 ps (route_r5), and 408.2 ps with its upper
+       three levels at three times the minimum width (route_r7, needed for DR-33); see DR-35.
+     - the clock report on the final SPEF (route_r5, route_r7)
    * - DR-31
      - The SLVT margin of 137 cells was quoted from a different database than the tree, and later
        repair adds SLVT cells.
@@ -300,18 +304,20 @@ sign-off (signoff_r4), the first run of the redesigned grid and tree together.
        ends are an even multiple of the 32 nm minimum width, which M6.W.3 forbids: ten markers
        on 126 of 630 windows (signoff_r4).
      - medium
-     - Three times the minimum width on M6 and M7, an odd multiple, passes the drc check
-       (cts_r23), but there the first-level net left M6 and M7 and the tree got slower. Open for
-       the main line's tree: the rule's width and the grid's gaps must be chosen together.
-     - sign-off's drc check on the GDS of cts_r23 (PASS, ``runs/cts_r23.rst``)
+     - Three times the minimum width on M6 and M7, an odd multiple (commit 3880f6d, from
+       cts_r23). The first-level net then left M6 and M7 in part and the tree got about 10 ps
+       slower (408.2 ps against 398.0 ps); the insertion delay misses with either width.
+     - sign-off's drc check on the GDS of cts_r23 and of route_r7 (signoff_r5: PASS, no M6.W.3)
    * - DR-34
      - The grid estimate was taken on the placed design, without the tree: in signoff_r4 the
        SLVT ``BUFx24`` tree buffer ``clock_tree_69``, the first cell of its row beside a macro
        column, drops 19.6 mV (3.11%) on VDD, where its rail is fed from one side only.
      - medium
-     - Open: keep the tree buffers off the ends of rows cut by a macro, or give those row ends a
-       rail stack of their own, and estimate the grid again after the tree.
-     - sign-off's ir check
+     - The clock stage puts a tree or trunk buffer that it moves beside a macro 5 um beyond the
+       halo, so that a strap crossing of each net lies on either side (commit 130dbdc). Sign-off's
+       IR solver on the clock-tree database with signoff_r4's powers gave 17.4 mV before routing
+       (cts_r24).
+     - sign-off's ir check (signoff_r5: VDD 2.76%, 17.4 mV, at a hold buffer; ``runs/route_r7.rst``)
    * - DR-35
      - The second level of the H-tree was left at minimum width: where its parts split into
        taps, a second-level net carries up to 16 taps, and in route_r5 the farthest tap of
@@ -320,5 +326,7 @@ sign-off (signoff_r4), the first run of the redesigned grid and tree together.
      - high
      - Tried: the second level at the upper levels' wide rule (cts_r22, cts_r23) gave 355.0 ps
        at global route but 409.6 ps routed, since the wider first-level net left M6 and M7 for
-       M5 and M4. Not taken; open in ``signoff/pending``.
-     - the clock report on the extracted route (``runs/cts_r23.rst``)
+       M5 and M4. Taken into the main line for DR-33 (route_r7: 408.2 ps, skew 76.3 ps); the
+       insertion delay stays open in ``signoff/pending``.
+     - the clock report on the extracted route (``runs/cts_r23.rst``) and on the final SPEF of
+       route_r7

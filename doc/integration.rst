@@ -94,12 +94,11 @@ command line (``VIEWS_DIR``, or each check's own variables in ``mk/views.mk``).
        ``func``, typical with ``func`` and fast with ``shift``, so each SPEF and each SDC is read
        once
 
-On the views that signoff_r2 judged, with the SPEF and SDC files that ``make views`` writes from
-them, every read-back passes. The abstract has 490 signal pins and 73 M7 supply straps, and each
-model times 487 data pins. The netlist has 143,628 instances, and 611 drivers without a load have
-no parasitics (602 dummy loads of the tree builder and nine dead outputs of the lane clusters).
-At SS in ``func`` the netlist gives a setup slack of +14.4 ps and a hold slack of +16.5 ps, as in
-signoff_r1.
+On the views of route_r7 (signed off in signoff_r5), with the SPEF and SDC files that ``make
+views`` writes from them, every read-back passes (``make signoff`` of that run). The abstract has
+490 signal pins and 162 M7 supply straps, and each model times 487 data pins. The netlist has
+141,797 instances, and 31 drivers without a load have no parasitics. At SS in ``func`` the
+netlist gives a setup slack of +10.4 ps and a hold slack of +31.0 ps, as in signoff_r5.
 
 ``make views-check-cases`` runs each read-back on a small good input, which must pass, and on a
 bad one, which must fail with its own message: a LEF without one pin, a Liberty with a group left
@@ -166,9 +165,9 @@ enters on the south edge beside the register port, and has a small tree of its o
 mode both clocks run at 10 ns.
 
 The insertion delay of ``clk`` on the final SPEF is given below, measured by ``make clock-report
-CLOCK_REPORT_CORNER=SS`` (then TT and FF) on the routed database of route_r4 with its final SPEF,
+CLOCK_REPORT_CORNER=SS`` (then TT and FF) on the final database of route_r7 with its final SPEF,
 each clock pin at its late arrival with the SDC's derates. The specification's limits of 350 ps
-and 80 ps apply at SS, where the insertion delay misses its limit.
+and 80 ps apply at SS, where the insertion delay misses its limit and the skew meets it.
 
 .. list-table::
    :header-rows: 1
@@ -179,28 +178,28 @@ and 80 ps apply at SS, where the insertion delay misses its limit.
      - earliest clock pin
      - skew
    * - SS
-     - 382.6 ps (a reducer bank)
-     - 308.0 ps
-     - 74.6 ps
+     - 408.2 ps (a lane cluster adder)
+     - 331.9 ps
+     - 76.3 ps
    * - TT
-     - 314.4 ps (a reducer bank)
-     - 250.1 ps
-     - 64.2 ps
+     - 342.5 ps (the same pin)
+     - 274.3 ps
+     - 68.3 ps
    * - FF
-     - 279.4 ps (a reducer bank)
-     - 219.7 ps
-     - 59.6 ps
+     - 309.7 ps (the same pin)
+     - 244.5 ps
+     - 65.2 ps
 
 The port budgets count from the mean clock arrival at the block's registers, not from the pin.
 The chip's clock spine must therefore deliver ``clk`` to the tile's pin earlier than to the
 partner registers of the engine, the load sender and the drain receiver, by that mean arrival:
-397.5 ps at SS, 306.4 ps at TT and 255.9 ps at FF in signoff_r1 (functional mode), for the tree of
-route_r3; the tree of route_r4 arrives about 60 ps earlier at SS, and signoff_r3 gives its figures
-in its port budget reports. The mean arrival of ``reg_clk`` at its registers is 148.7, 113.0 and
-93.7 ps at the same corners (signoff_r1). The timing
+336.9 ps at SS, 278.2 ps at TT and 248.1 ps at FF in signoff_r5 (both modes, tree of route_r7).
+The mean arrival of ``reg_clk`` at its registers is 204.5, 147.3 and 116.3 ps at the same corners
+(signoff_r5). The timing
 models count their arcs from the clock pins, so they include the tree. Read with the block's own
-SDC and a clock that reaches the pin without that advance, the slow model gives a setup slack of
--303.6 ps and a hold slack of -300.8 ps at its ports.
+SDC and a clock that reaches the pin without that advance, the slow model of route_r7 gives a
+setup slack of -230.1 ps and a hold slack of -239.7 ps at its ports (the Liberty read-back of
+``make views-check``).
 
 .. list-table::
    :header-rows: 1
@@ -328,16 +327,17 @@ bumps, and ``make bumps`` writes them as the feed points of the IR analysis
      - VSS
      - VDD
 
-The block draws 147.0 mW at SS with the sustained workload's activity (signoff_r1), 233 mA a rail
+The block draws 146.3 mW with the sustained workload's activity (signoff_r5), 232 mA a rail
 at 0.63 V, or about 13 mA a VDD bump and 14 mA a VSS bump on average. Of this, 101.5 mW is the
 macros' stated power, so the current is an estimate.
 
 The block's limit on static IR drop is 3% of 0.63 V (18.9 mV) on each rail, measured from the
 bumps as ideal sources. In a hierarchy the drops of the levels add, so the drop above the bumps
 (package and bumps) and the block's own drop together must stay within the chip's budget for a
-cell. The drop signed off on route_r4 misses the block's limit, 4.22% on VDD and 4.63% on VSS
-(signoff_r3), with the worst points at the register file and the north-west K macro. The grid
-of grid_r2 is estimated at 2.58% and 2.70% on the placed design and has not yet been signed off.
+cell. The drop signed off on route_r7 (signoff_r5) meets the block's limit: 2.76% (17.4 mV) on
+VDD, at a hold buffer beside the east bank column, and 2.54% (16.0 mV) on VSS, at the north-west
+K macro. The chip's budget may take the block's own drop at these figures, or at the 18.9 mV
+limit on each rail where the block's margin is not to be relied on.
 
 Routing over the block
 ----------------------
@@ -439,5 +439,5 @@ From a clean checkout, with the tools named in the README installed and ``FLOW_H
 timing models, the three SPEF files and the two SDC files. ``make views-check`` reads them back
 and ``make views-check-cases`` shows each read-back failing on its bad input. ``make signoff``
 builds the same views and runs the sign-off command and the project's own checks on them.
-Detailed routing takes most of the time and memory (56 minutes at 14.8 GB in route_r4, and the
-ECO round 43 minutes at 20.1 GB).
+Detailed routing takes most of the time and memory (36 minutes at 15.1 GB in route_r7, and the
+ECO round 22 minutes at 20.5 GB); the whole ``make signoff`` took 3 h 4 min.

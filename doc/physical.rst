@@ -262,7 +262,9 @@ first VDD crossing, at 19.6 mV. The clock stage therefore places a tree or trunk
 moves east or west of a macro 5 um beyond the halo, one strap pitch of the widest M7 band, so that
 a crossing of each net lies on either side of it. With sign-off's instance powers of signoff_r4,
 sign-off's IR solver gives 17.4 mV worst on VDD on the clock-tree database with the buffers so
-placed, against 20.1 mV with them at 1 um (``runs/cts_r24.rst``).
+placed, against 20.1 mV with them at 1 um (``runs/cts_r24.rst``). Sign-off on the routed
+design (signoff_r5, route_r7) reads 17.4 mV (2.76%) on VDD at a hold buffer beside the east bank
+column, and 16.0 mV (2.54%) on VSS at the north-west K macro.
 
 Track share
 ~~~~~~~~~~~
@@ -440,7 +442,11 @@ rule at three times the minimum width (cts_r23) read 355.0 ps at global route bu
 routed: the wider first-level net no longer fits between the M6 and M7 straps over the west
 column and drops to M5 and M4, and the second-level net kept its delay
 (``runs/cts_r23.rst``). The global route's figure for wide clock nets on this grid is therefore
-no estimate of the routed one. The limit of 350 ps stays open: each of the seven stages costs 32
+no estimate of the routed one. The tree keeps that rule all the same, since at twice the width
+the router's pads break DRC rule M6.W.3, which forbids an even multiple of the minimum width.
+With the tree and trunk buffers also moved off the row ends beside the macros (cts_r24), the
+tree routed from a clean checkout (route_r7) gives 408.2 ps of insertion delay and 76.3 ps of
+skew on the final SPEF (``runs/route_r7.rst``). The limit of 350 ps stays open: each of the seven stages costs 32
 to 60 ps at SS, the two trunk stages take 131 ps to reach the root, and the wire of the first
 and second levels adds 30 to 60 ps on the latest branches.
 

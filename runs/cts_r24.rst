@@ -74,3 +74,13 @@ and 2.54% on VSS, so the wider tree nets do not change the spot.
 The clock stage itself (``4_1_cts``, 110.5 s, 2.1 GB): the tree builder's estimate of the
 latest leaf below clk is 375.2 ps, against 371.3 ps for cts_r23; the moved buffers cost about
 4 ps of wire.
+
+Routed and signed off
+---------------------
+
+The tree was routed and signed off in route_r7, one ``make signoff`` from a clean checkout of
+commit 130dbdc (``runs/route_r7.rst``). Sign-off's ir check (signoff_r5) reads 2.76% (17.4 mV)
+on VDD at a hold buffer beside the east bank column, as the estimate above gave, and 2.54% on
+VSS; ``clock_tree_69`` is no longer among the worst pins. Its drc check passes with no M6.W.3
+marker. The clock report on the final SPEF reads 408.2 ps of insertion delay and 76.3 ps of
+skew (cts_r23: 409.5 ps and 86.8 ps).

@@ -54,3 +54,8 @@ cts_r23,synth_r2,clock tree,,,,,,,,tree's wide rule at three times the minimum w
 grt_r9,synth_r2,global route,-3.3,-3.3,14.8,0,,,,after cts_r23; clock 355.0 ps skew 64.6 ps with global-route parasitics (grt_r8 403.3 ps and 102.2 ps)
 route_r6,synth_r2,detailed route,33.1,,-14.5,0,0,,,after grt_r9; extracted clock 409.6 ps skew 86.8 ps before the ECO round (route_r5 411.4 ps and 96.0 ps): the first-level net left M6-M7 for M5-M4; not taken
 eco_r6,synth_r2,eco,33.8,0.0,2.8,,68,,,route_r6's ECO round: hold -14.5 to +2.8 ps; 77 nets routed again; 68 markers to the fill stage's clean-up (0 left); final clock 409.5 ps skew 86.8 ps; sign-off drc check PASS (no M6.W.3) on its GDS
+cts_r24,synth_r2,clock tree,,,,,,,,cts_r23's tree with tree and trunk buffers 5 um beyond a macro's halo (commit 130dbdc); sign-off's IR solver on the clock-tree database with signoff_r4's powers: VDD 17.4 mV (20.1 mV at 1 um)
+grt_r10,synth_r2,global route,-9.9,,14.8,0,,,,route_r7's global route (clean checkout of 130dbdc); 316 hold buffers
+route_r7,synth_r2,detailed route,10.4,,-4.4,0,0,,,one make signoff from a clean checkout of commit 130dbdc; 0 markers after 4 optimization iterations; 783002 um of wire
+eco_r7,synth_r2,eco,10.4,0.0,5.3,,0,,141774,route_r7's ECO round: hold -4.4 to +5.3 ps; 18 hold buffers; three clock nets split; 49 nets routed again; 0 markers; SLVT 33.93%
+signoff_r5,synth_r2,signoff,10.4,0.0,5.3,0,0,17623,141774,SIGNOFF PASS (28 passed); IR VDD 2.76% VSS 2.54%; own clock report FAIL: insertion delay 408.2 ps (limit 350) and skew 76.3 ps; SLVT 33.9%; grid share M6 39.7% M7 39.7%

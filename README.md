@@ -14,81 +14,79 @@ lanes and 23 SRAM macros.
 The picture shows the routed design's cells by unit (clock buffers in red) and the 23 macros in
 grey.
 
-The design is not signed off. route_r5, the flow of commit bf1af0b, routes the banded grid, the
-tree on M6 and M7 and the ECO round's repairs together, and its sign-off (signoff_r4) passes
-function, equivalence, LVS, the routing check, the clock and electrical checks and timing in both
-modes at SS, TT and FF (setup +7.7 ps, hold +3.5 ps). It fails on two items: the static drop on
-VDD is 3.11% against 3% at one spot (a clock tree buffer at the end of a row beside a macro;
-VSS passes at 2.54%), and DRC rule M6.W.3 marks ten pads of the clock tree's double-width M6
-wire. The own clock report fails as well: 398.0 ps of insertion delay against 350 ps and
-82.6 ps of skew against 80 ps. Every open item stands in `signoff/pending` with its figure and
-cause. Widening the tree's second level as well, at three times the minimum width (cts_r23 on
-branch `clk4`), gave 355.0 ps at global route but 409.6 ps routed, and is not in the main line
-(`runs/cts_r23.rst`).
+Sign-off passes: one `make signoff` from a clean checkout of commit 130dbdc into an empty
+`build/` (route_r7, 3 h 4 min on 15 cores at 8 threads) gave SIGNOFF PASS (signoff_r5): function,
+equivalence, LVS, DRC, the routing check, the clock and electrical checks, static IR drop (VDD
+2.76%, VSS 2.54%) and timing in both modes at SS, TT and FF (setup +10.4 ps, hold +5.3 ps). The
+project's own checks pass except one: the clock insertion delay is 408.2 ps against the 350 ps
+target (skew 76.3 ps passes). It is the one row of `signoff/pending`, with its figure and what
+limits it, after three different clock structures missed (`runs/route_r7.rst`).
 RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
 294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
 
 Targets and results
 -------------------
 
-Figures come from the runs named in `runs/runs.csv`, on the RTL of commit 3139f16: route_r5 is
-the flow of commit bf1af0b (`runs/route_r5.rst`), and signoff_r4 is the full sign-off of its
-views. SS is 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
+Figures come from the runs named in `runs/runs.csv`, on the RTL of commit 3139f16: route_r7 is
+one `make signoff` from a clean checkout of commit 130dbdc (`runs/route_r7.rst`), and signoff_r5
+is its sign-off. SS is 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +7.7 ps (func, SS; +6.0 ps in signoff_r3) | signoff_r4 |
-| hold | no violation, 8 ps uncertainty | +3.5 ps (worst corner; +5.1 ps in signoff_r3) | signoff_r4 |
-| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r4 |
-| clock pins | slew at most 60 ps, port skew | PASS (3 clock pins over 60 ps in signoff_r3) | signoff_r4 |
-| slew, load and fanout | the libraries' and the SDC's limits | PASS (7 pins over the slew limit in signoff_r3) | signoff_r4 |
-| function | bench, coverage, mutants, gate-level runs | PASS; one mutant survives (listed below) | signoff_r4 |
-| equivalence | final netlist equals synthesis and RTL | PASS | signoff_r4 |
-| routing check | no marker, open or short | PASS | signoff_r4 |
-| DRC | no class beyond a stock block's | one class on 126 of 630 windows: M6.W.3 (10), at pads of the clock tree's double-width M6 wire (**open**); V1.S.3 (16 in signoff_r3) is gone | signoff_r4 |
-| LVS | every pin on its net | PASS, no short | signoff_r4 |
-| static IR drop | at most 3% per rail | VDD 3.11% (19.6 mV at one tree buffer, **missed**), VSS 2.54% (4.22% and 4.63% in signoff_r3) | signoff_r4 |
-| power | reported only | 146.3 mW on the sustained workload | signoff_r4 |
-| clock insertion delay | at most 350 ps | 398.0 ps at SS with the final SPEF (**missed**; 382.6 ps in route_r4) | route_r5 (`make clock-report`) |
-| clock skew | at most 80 ps | 82.6 ps (**missed**; 74.6 ps in route_r4) | route_r5 (`make clock-report`) |
-| SLVT share | at most 35% of cells | 33.9% of 141,706 cells | route_r5 (`make vt-share`) |
+| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +10.4 ps (func, SS; +7.7 ps in signoff_r4) | signoff_r5 |
+| hold | no violation, 8 ps uncertainty | +5.3 ps (worst corner, FF; +3.5 ps in signoff_r4) | signoff_r5 |
+| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r5 |
+| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 40.8 ps at TT) | signoff_r5 |
+| slew, load and fanout | the libraries' and the SDC's limits | PASS | signoff_r5 |
+| function | bench, coverage, mutants, gate-level runs | PASS; one mutant survives (listed below) | signoff_r5 |
+| equivalence | final netlist equals synthesis and RTL | PASS | signoff_r5 |
+| routing check | no marker, open or short | PASS | signoff_r5 |
+| DRC | no class beyond a stock block's | PASS, no class beyond a stock block's (M6.W.3 10 in signoff_r4) | signoff_r5 |
+| LVS | every pin on its net | PASS, no short | signoff_r5 |
+| static IR drop | at most 3% per rail | VDD 2.76% (17.4 mV), VSS 2.54% (16.0 mV); VDD 3.11% in signoff_r4 | signoff_r5 |
+| power | reported only | 146.3 mW on the sustained workload | signoff_r5 |
+| clock insertion delay | at most 350 ps | 408.2 ps at SS with the final SPEF (**missed**; 398.0 ps in route_r5, 382.6 ps in route_r4) | route_r7 (`make clock-report`) |
+| clock skew | at most 80 ps | 76.3 ps (82.6 ps in route_r5) | route_r7 (`make clock-report`) |
+| SLVT share | at most 35% of cells | 33.9% of 141,774 cells | route_r7 (`make vt-share`) |
 | outline | 1.4:1 at 48% starting utilization | 294.192 x 209.520 um (1.404:1), 48.0% | synth_r2 |
-| global route | no overflow | 0 overflow, M2 37.5%, M3 32.3% | grt_r8 |
-| detailed route | no marker | 0 router markers after 18 iterations, and 0 after the ECO round | route_r5, eco_r5 |
-| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% of track length, via pads counted | route_r5 (`make grid-share`) |
-| no shapes on M8, M9 or their vias | none | none in the GDS | route_r5 (`make gds-layers`) |
-| scan | eight chains, shift through every chain | PASS, 8 chains, 9,936 flops, 0 mismatches on the final netlist | route_r5 (`make scan-shift`) |
-| reset | no control output unknown after reset | PASS, 322 checks | route_r5 (`make reset-xcheck`, RTL only) |
+| global route | no overflow | 0 overflow, M2 37.6%, M3 32.2% | grt_r10 |
+| detailed route | no marker | 0 router markers after the fourth optimization iteration, and 0 after the ECO round | route_r7, eco_r7 |
+| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% of track length, via pads counted | route_r7 (`make grid-share`) |
+| no shapes on M8, M9 or their vias | none | none in the GDS | route_r7 (`make gds-layers`) |
+| scan | eight chains, shift through every chain | PASS, 8 chains, 9,936 flops, 0 mismatches on the final netlist | route_r7 (`make scan-shift`) |
+| reset | no control output unknown after reset | PASS, 322 checks | route_r7 (`make reset-xcheck`, RTL only) |
 | throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | `+test=workload` |
 | dS latency | at most 10 cycles | 8 cycles from the first dP beat | `+test=latency` |
 | accumulator read to write-back | at most 6 cycles | 5 cycles | `tests/unit/reducer_tb.sv` |
-| cells | about 50,000 (estimate) | 133,653 at synthesis (LANES = 16, see `runs/synth_r1.rst`), 141,706 placed | synth_r2, route_r5 |
+| cells | about 50,000 (estimate) | 133,653 at synthesis (LANES = 16, see `runs/synth_r1.rst`), 141,774 placed | synth_r2, route_r7 |
 
 Known weaknesses:
 
-- The VDD drop misses 3% at one spot: the SLVT `BUFx24` tree buffer `clock_tree_69`, the first
-  cell of its row beside a macro column, where the rail is fed from one side only (19.6 mV,
-  `runs/route_r5.rst`). The grid estimate (2.58%, grid_r2) was taken on the placed design
-  before the tree existed; two more tree buffers at row ends come next at 17.8 mV.
-- The clock tree's double-width M6 wire leaves pads whose width is an even multiple of the
-  minimum, which M6.W.3 forbids (10 markers in a fifth of the die, about 50 expected in all).
-  Three times the width passes the drc check (cts_r23) but slowed that tree, so the main line
-  keeps the double width for now.
-- The clock insertion delay is 398.0 ps and the skew 82.6 ps with the tree of cts_r21 on the
-  banded grid. Its second-level nets are at minimum width, and the latest branch crosses one
-  with 142.7 ps of slew at its far tap; widening them (cts_r23) made the routed tree slower.
-  Three structures have now missed (`signoff/pending`).
+- The clock insertion delay is 408.2 ps against 350 ps (route_r7). Seven stages below the port's
+  driving cell cost 32 to 60 ps each at SS, the two trunk stages take 131 ps to the root, and the
+  first- and second-level wire adds 30 to 60 ps on the latest branches. The upper levels' wide
+  rule (three times the minimum width, needed for M6.W.3) does not keep the first-level net on
+  M6 and M7 over the west column: it still runs 58.5 um on M4 and M5 at minimum width. Three
+  structures have missed (`signoff/pending`).
+- VDD passes at 2.76% with 0.24 points of margin. Its worst cells are at row ends beside the
+  macro columns, where a rail is fed from one side: the clock stage keeps its tree and trunk
+  buffers 5 um off those ends, but hold buffers and other cells placed there are not held off
+  (the worst pin of signoff_r5 is a hold buffer, 17.4 mV).
+- Sign-off records a figure `clock_skew_ns` of 85.3 ps for signoff_r5 (80.3 ps for signoff_r4),
+  which it holds to no limit and whose definition its help does not give; the project's clock
+  report, the check of the 80 ps target, reads 76.3 ps (82.6 ps for route_r5). The cause of the
+  difference was not found.
 - The tie straps take 39.7% of M6 and M7 against the 40% limit. `scripts/grid_share.py` counts
   wires and via pads from the grid database but not the via shapes themselves.
 - Two router vias stand about 18 nm, corner to corner, from V1 cuts inside `ICGx8DC` clock gate
   copies, under the 23 nm of V1.S.2, in windows that sign-off did not draw (`runs/drc_r1.rst`).
 - The ECO round's copies of clock gates load the gates' enable nets, which are then routed again
   in full (95 markers in eco_r4 on release 1.0's route, left to the fill stage's clean-up; none in
-  eco_r5). The round's second and third passes have not yet run in any build.
+  eco_r5 or eco_r7). The round's second and third passes have not yet run in any build.
 - The ECO and clean-up routes give clock nets M4 to M7, not the tree's M6 and M7; only nets
   that the round changes are routed again.
 - The routing stage's own repair round reads marked net names as a list, which drops their
-  escaped brackets; it was not needed in route_r4 or route_r5.
+  escaped brackets; it was not needed in route_r4, route_r5 or route_r7.
 - The FP32 adder maps to about 3,000 cells, and its 25 instances make up over half the cell
   count. The outline follows from that netlist.
 - One mutant survives: bias macro 1 read on every bias read. The extra read lands in a register
@@ -99,8 +97,9 @@ Known weaknesses:
   library (STA-1111), so hold at FF through those cells rests on that view.
 - The SRAM timing views are typical only, and every macro figure rests on the SDC's 50% late
   derate, so those paths are estimates. Macro power is Liberty's.
-- route_r5 took its stages up to placement from another build folder with the same input hashes;
-  no clean-checkout `make signoff` has run since release 1.0.
+- The figures are those of commit 130dbdc's flow. Later commits change records and documents
+  only (`git diff 130dbdc -- flow constraints rtl signoff/abg_tile.toml mk` is empty), and the
+  pending list lost its skew row, one of the project's own rows, which sign-off does not judge.
 
 Release 1.0
 -----------
