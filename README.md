@@ -21,6 +21,7 @@ equivalence, LVS, DRC, the routing check, the clock and electrical checks, stati
 project's own checks pass except one: the clock insertion delay is 408.2 ps against the 350 ps
 target (skew 76.3 ps passes). It is the one row of `signoff/pending`, with its figure and what
 limits it, after three different clock structures missed (`runs/route_r7.rst`).
+
 RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
 294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
 
