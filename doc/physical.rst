@@ -321,9 +321,12 @@ more, and its four taps are driven directly by the second level, and so is a par
 lie on both sides of a macro, whose tap would otherwise reach across the macro (run cts_r21).
 Every path then has a root, two levels, a tap and a leaf, and no level is padded. The trunk
 runs from a buffer at the pin east along the lowest rows and north to the root, with a second
-buffer after about 125 um. The trunk nets, the root's net and the four first-level nets carry a non-default rule of twice the
-width and spacing on M6 and M7. The trunk and tree buffers are SLVT; the gate copies and leaf
-buffers are LVT (run cts_r17).
+buffer after about 125 um. The trunk nets, the root's net and the first- and second-level nets
+carry a non-default rule of three times the minimum width and twice the spacing on M6 and M7: an
+odd multiple, since M6.W.3 and M7.W.3 forbid even multiples of the minimum width (runs cts_r22
+and cts_r23). A tree or trunk buffer whose point falls on a macro moves to 5 um beyond its halo
+to the east or west, or 1 um to the north or south (run cts_r24). The trunk and tree buffers are
+SLVT; the gate copies and leaf buffers are LVT (run cts_r17).
 
 The global-route stage holds the trunk and the tree to M6 and M7 with the clock layer range. The
 router applies that range only to clock nets that reach no register clock pin. The Liberty gives
