@@ -102,17 +102,21 @@ Known weaknesses:
   only (`git diff 130dbdc -- flow constraints rtl signoff/abg_tile.toml mk` is empty), and the
   pending list lost its skew row, one of the project's own rows, which sign-off does not judge.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 (tag `v1.0`) is the flow of commit 19294ea, rebuilt by one `make signoff` from a
-fresh clone into an empty `build/` in 4 h 43 min on 8 cores (`runs/release_1_0.rst`). It
-reproduced route_r4 and signoff_r3 figure for figure. The verdict was SIGNOFF OPEN (24 checks
-pass; ir, drc, clocks and electrical open), and the clock report failed on the insertion delay,
-so release 1.0 is not signed off. Its open items are the rows of `signoff/pending` at that tag: the clock
-insertion delay (382.6 ps), the IR drop on VDD (4.22%) and VSS (4.63%), DRC rule V1.S.3 (16 on
-126 windows), and the slew of seven data pins and three clock pins. The hand-off views are built
-by `make views` and described in `doc/integration.rst`.
+Release 1.1 (tag `v1.1`) is the flow of commit 130dbdc, rebuilt by one `make signoff` from a
+fresh clone into an empty `build/` in 3 h 4 min on 15 cores (route_r7 and signoff_r5,
+`runs/release_1_1.rst`). Sign-off gave SIGNOFF PASS (28 checks). The project's clock report
+fails on the insertion delay (408.2 ps against 350 ps), so release 1.1 is not signed off against
+every target and `signoff run --release` was not run. Its one open row is the clock insertion
+delay in `signoff/pending`. The hand-off views are built by `make views` and described in
+`doc/integration.rst`.
+
+Release 1.0 (tag `v1.0`) is the flow of commit 19294ea, rebuilt the same way in 4 h 43 min
+(`runs/release_1_0.rst`). Its verdict was SIGNOFF OPEN, with the clock insertion delay (382.6
+ps), the IR drop on VDD (4.22%) and VSS (4.63%), DRC rule V1.S.3 and the slew of seven data pins
+and three clock pins open; it is superseded by release 1.1.
 
 Repository
 ----------
