@@ -264,8 +264,8 @@ puts "$leaf_buffers leaf buffers for [llength $sinks] ungated clock pins"
 
 # distribution
 # An H-tree from the middle of the leaves' box: every level halves the box in x and y, and its
-# buffers stand at the middles of the four parts, so that every branch of a level has the same
-# length. A part of the third level with more than tap_limit leaves is split once more, and
+# nodes stand at the middles of the four parts, so that every branch of a level has the same
+# length. Each branch has a buffer of its own at the node it leaves (see branch_buffer). A part of the third level with more than tap_limit leaves is split once more, and
 # its four taps hang on the net of the level above, so that no tap drives a crowded net and
 # no path gets a fifth level. A part whose leaves lie on both sides of a macro is split the same
 # way, since its tap would otherwise drive wire across the macro to its far leaves. Each leaf
@@ -322,8 +322,32 @@ proc leaves_around_macro {loads} {
   return 0
 }
 
+# One buffer drives one branch. A tap drives its leaves. A node above the taps gets one buffer
+# for each of its children, beside the node and a little toward that child, so that each branch
+# wire has a driver of its own and no net of the upper levels carries more than one branch
+# (or the four taps of a split part). A single buffer for all four branches of a node gave the
+# root 36 ps and its net 33 ps at SS on route_r6's extraction, with 105 ps of slew at the next
+# level, and a second-level net of ten taps on 230 um 50 ps and 151 ps of slew. The extra
+# buffers load the net above by 2.3 fF each.
+proc branch_buffer {level loads x y} {
+  global block tree_master tree_buffers tree_nets level_nets level_buffers
+  set index [llength $tree_buffers]
+  set buffer [odb::dbInst_create $block $tree_master clock_tree_$index]
+  set net [clock_net clock_tree_net_$index]
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    [lindex $load 0] connect $net
+  }
+  place_cell $buffer $x $y $::tree_side_margin
+  lappend tree_buffers $buffer
+  lappend tree_nets $net
+  dict lappend level_nets $level $net
+  dict lappend level_buffers $level $buffer
+  return [list [$buffer findITerm A] $x $y]
+}
+
 proc tree_node {level column row} {
-  global block tree_depth tap_limit tree_master tree_buffers tree_nets level_nets tap_loads
+  global tree_depth tap_limit tap_loads dbu
   global tree_x0 tree_y0 tree_width tree_height
   set loads [leaves_in $level $column $row]
   if {$loads == {}} {
@@ -338,35 +362,34 @@ proc tree_node {level column row} {
     }
     return $taps
   }
-  if {$level >= $tree_depth} {
-    lappend tap_loads [llength $loads]
-  } else {
-    set loads {}
-    foreach dx {0 1} {
-      foreach dy {0 1} {
-        lappend loads {*}[tree_node [expr {$level + 1}] [expr {2 * $column + $dx}] [expr {2 * $row + $dy}]]
-      }
-    }
-  }
   set parts [expr {1 << $level}]
   set x [expr {round($tree_x0 + ($column + 0.5) * $tree_width / $parts)}]
   set y [expr {round($tree_y0 + ($row + 0.5) * $tree_height / $parts)}]
-  set index [llength $tree_buffers]
-  set buffer [odb::dbInst_create $block $tree_master clock_tree_$index]
-  set net [clock_net clock_tree_net_$index]
-  [$buffer findITerm Y] connect $net
-  foreach load $loads {
-    [lindex $load 0] connect $net
+  if {$level >= $tree_depth} {
+    lappend tap_loads [llength $loads]
+    return [list [branch_buffer $level $loads $x $y]]
   }
-  place_cell $buffer $x $y $::tree_side_margin
-  lappend tree_buffers $buffer
-  lappend tree_nets $net
-  dict lappend level_nets $level $net
-  return [list [list [$buffer findITerm A] $x $y]]
+  set inputs {}
+  foreach dx {0 1} {
+    foreach dy {0 1} {
+      set child [tree_node [expr {$level + 1}] [expr {2 * $column + $dx}] [expr {2 * $row + $dy}]]
+      if {$child == {}} {
+        continue
+      }
+      set bx [expr {$x + round(($dx ? 1.5 : -1.5) * $dbu)}]
+      set by [expr {$y + round(($dy ? 0.6 : -0.6) * $dbu)}]
+      lappend inputs [branch_buffer $level $child $bx $by]
+    }
+  }
+  return $inputs
 }
 
-lassign [lindex [tree_node 0 0 0] 0] root_input root_x root_y
-puts "[llength $tree_buffers] tree buffers, root at [format {%.1f %.1f} [microns $root_x] [microns $root_y]],\
+set level_buffers [dict create]
+set roots [tree_node 0 0 0]
+set root_x [expr {round($tree_x0 + 0.5 * $tree_width)}]
+set root_y [expr {round($tree_y0 + 0.5 * $tree_height)}]
+
+puts "[llength $tree_buffers] tree buffers, [llength $roots] root buffers at [format {%.1f %.1f} [microns $root_x] [microns $root_y]],\
   [llength $tap_loads] taps with [tcl::mathfunc::min {*}$tap_loads] to [tcl::mathfunc::max {*}$tap_loads] leaves"
 
 # trunk
@@ -405,10 +428,12 @@ for {set index 0} {$index < $trunk_count} {incr index} {
   lappend trunk_nets $net
   puts [format "trunk buffer clk_trunk_%d at %.2f %.2f" $index {*}$location]
 }
-$root_input connect [lindex $trunk_nets end]
+foreach root $roots {
+  [lindex $root 0] connect [lindex $trunk_nets end]
+}
 global_connect
 detailed_placement
-foreach buffer [concat $trunk_buffers [lindex $tree_buffers end]] {
+foreach buffer [concat $trunk_buffers [dict get $level_buffers 0]] {
   $buffer setPlacementStatus FIRM
 }
 
