@@ -121,10 +121,11 @@ proc iterm_point {iterm} {
 }
 
 # The trunk and the H-tree are SLVT, which takes about 55 ps off the insertion delay at SS. The
-# gate copies and leaf buffers stay LVT: as SLVT they would take 6 ps more off for 533 cells of
-# the SLVT share, which has about 140 cells to spare after repair.
+# gate copies and leaf buffers are SLVT too, for 6 ps more (cts_r17) and 525 cells of the SLVT
+# share, which the repair stage makes up by swapping cells with slack to LVT until the share is
+# 34%.
 set clock_vt SL
-set leaf_vt L
+set leaf_vt SL
 
 # macro clock pins
 # Every macro clock pin is taken off its net here and later gets a leaf of its own: a gate copy
@@ -437,25 +438,13 @@ foreach buffer [concat $trunk_buffers [dict get $level_buffers 0]] {
   $buffer setPlacementStatus FIRM
 }
 
-# The trunk and the nets of the root and of the first and second levels take three times the
-# width and twice the spacing on M6 and M7, where the global-route stage puts them. A
-# second-level net carries up to 16 taps where its parts are split, and at minimum width its
-# farthest tap saw 142.7 ps of slew and 46.7 ps of wire at SS on route_r5's extraction. The
-# width is an odd multiple of the minimum, since M6.W.3 and M7.W.3 forbid even multiples: at
-# twice the width the router's short pads at the tree buffers' pins broke M6.W.3 (signoff_r4).
-set widths {}
-set spacings {}
-foreach layer_name {M2 M3 M4 M5 M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set wide [expr {$layer_name in {M6 M7}}]
-  lappend widths $layer_name [expr {($wide ? 3 : 1) * [microns [$layer getWidth]]}]
-  lappend spacings $layer_name [expr {($wide ? 2 : 1) * [microns [$layer getSpacing]]}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net [concat [lrange $trunk_nets 1 end] [dict get $level_nets 0] [dict get $level_nets 1] \
-    [dict get $level_nets 2]] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunk and the tree keep the minimum width and spacing. The extraction rules give M6 and M7
+# one resistance per um, taken at the minimum width (11.9 and 12.5 ohm), so that OpenRCX gives a
+# wider wire the same resistance and more capacitance: on route_r7's extraction the 102 um of M7
+# at three times the width in clk_trunk_net_1 read 1,235 ohm. At three times the width and twice
+# the spacing the router also could not pass the M6 pads of the grid's via stacks under the M7
+# straps: clk_trunk_net_0 dipped to M4 25 times on its 125 um (36 um of M4 and 52 M5 shapes) and
+# read 3,179 ohm, against about 1,500 ohm for the same length of M6 at the minimum width.
 
 # The enables of the copied gates now have many loads and get their buffer trees here. With
 # the clocks defined, repair_design leaves the clock nets alone.
