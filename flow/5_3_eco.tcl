@@ -102,17 +102,7 @@ while {$worst_setup < $setup_margin || $worst_hold < $hold_margin || $slew_ratio
   global_route -start_incremental
 
   repair_design -slew_margin $slew_margin -verbose
-  # The resizer's rebuffering builds its trees from the incremental global route, and stops with
-  # RSZ-0074 on a net whose route reaches only some of its pins (a net of repair_design's in the
-  # same round, as on the routed database of cts_r27). The round then repairs again without
-  # rebuffering, by sizing, threshold swaps, cloning and hold buffers.
-  if {[catch {repair_timing -setup_margin $setup_target -hold_margin $hold_target -repair_tns 100 -verbose} message]} {
-    if {![string match "*RSZ-0074*" $message]} {
-      error $message
-    }
-    puts "eco: repair_timing stopped with $message; again without rebuffering"
-    repair_timing -setup_margin $setup_target -hold_margin $hold_target -repair_tns 100 -skip_buffering -verbose
-  }
+  repair_timing -setup_margin $setup_target -hold_margin $hold_target -repair_tns 100 -verbose
 
   # clock nets split at their slow sinks
   # The copy has the driver's master and inputs, so the moved sinks keep their arrival. The
