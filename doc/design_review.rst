@@ -164,7 +164,8 @@ were then reviewed alone against the requirements, with worked cases; DR-24 to D
 findings. DR-32 comes from the sign-off of release 1.0, and DR-33 to DR-35 from route_r5 and its
 sign-off (signoff_r4), the first run of the redesigned grid and tree together. The fixes of DR-33
 and DR-34 were signed off in signoff_r5, the sign-off of one ``make signoff`` from a clean
-checkout (route_r7).
+checkout (route_r7). DR-36 to DR-38 come from reading route_r7's extraction and from the fourth
+clock structure built on it (route_r8).
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,35 @@ checkout (route_r7).
        insertion delay stays open in ``signoff/pending``.
      - the clock report on the extracted route (``runs/cts_r23.rst``) and on the final SPEF of
        route_r7
+   * - DR-36
+     - The tree's wide rule rested on the resistance falling with the width (by the kit's RC
+       table, 250 um of M7 at twice the width near 30 ps of delay). The kit's extraction rules give
+       M6 and M7 one resistance table, at the minimum width, and OpenRCX applies it to any
+       width: in route_r7, 101.7 um of M7 at 96 nm read 1,235 ohm (12.1 ohm per um). The wide
+       rule also made ``clk_trunk_net_0`` dip to M4 25 times between the grid's via-stack pads
+       (3,179 ohm on 125 um).
+     - high
+     - Tried on branch ``clk6``: the trunk and the tree at the minimum width (cts_r27). The trunk
+       net is then one M6 wire of 121.5 um and 1,599 ohm, and the routed median clock pin moved
+       from 360.9 to 322.1 ps. Not in the main line, since its ECO leaves a setup miss (DR-38).
+     - the clock report on route_r8's routed extraction (``runs/cts_r25.rst``)
+   * - DR-37
+     - One ``BUFx24`` drove all four branches of each H-tree node, so that the root's net and
+       the crowded second-level nets set the slew of the next level (105.4 and 151.0 ps in
+       route_r6).
+     - medium
+     - Tried on branch ``clk6``: one buffer a branch (cts_r25, 223 tree buffers), 2.35 fF on the
+       net above each. Together with DR-36: 383.4 ps before the ECO round and 370.0 ps
+       on the final SPEF (route_r8), against 408.2 ps in route_r7; still over 350 ps.
+     - the clock report on route_r8's routed and final extraction
+   * - DR-38
+     - The ECO round's resizer times the nets that it changes on the incremental global route:
+       on route_r8 it read +9.1 ps on the endpoint that the extraction after the round read at
+       -17.9 ps, and its rebuffering and sizing stop with RSZ-0074 on nets whose global route
+       reaches only some of their pins.
+     - high
+     - Open. Catching RSZ-0074 and repairing without rebuffering (574898d), then holding the net
+       and raising the next round's target (906f33b), did not close the endpoint; the stage of
+       906f33b fails in its second round (eco_r9). The main line, whose ECO round met its
+       margins on route_r7, is unchanged.
+     - the ECO stage's log of route_r8 (``runs/route_r8.rst``)

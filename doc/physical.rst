@@ -453,6 +453,20 @@ skew on the final SPEF (``runs/route_r7.rst``). The limit of 350 ps stays open: 
 to 60 ps at SS, the two trunk stages take 131 ps to reach the root, and the wire of the first
 and second levels adds 30 to 60 ps on the latest branches.
 
+A fourth structure was built on branch ``clk6`` and is not in this flow (runs cts_r25 to cts_r28
+and route_r8). It gives each branch of the H-tree a buffer of its own, so that no tree net
+carries more than one branch, keeps the trunk and the tree at the minimum width, and makes the
+gate copies and leaf buffers SLVT. The width rests on a reading of the extraction: the kit's
+rules give M6 and M7 one resistance table each, at the minimum width, and OpenRCX applies it to a
+wire of any width (101.7 um of M7 at 96 nm read 1,235 ohm in route_r7), while the wide rule made
+the trunk dip to M4 between the grid's via-stack pads (3,179 ohm on 125 um, against 1,599 ohm for
+the same run at the minimum width). Routed, its median clock pin came 38.8 ps earlier than
+route_r7's, and its final SPEF reads 370.0 ps of insertion delay with 76.3 ps of skew, still
+20 ps over the limit; its latest pins lie below taps near the die's centre that the H-tree
+reaches through the north-west quarter's first-level node. Its ECO round leaves one endpoint
+17.9 ps short of setup, since the resizer times its changes on the incremental global route and
+stops with RSZ-0074 on nets whose global route is broken (design review, DR-36 to DR-38).
+
 The stage count stays at seven below the port's driving cell. One trunk buffer for the 245 um
 from the pin to the root would see about 2 kohm and 40 fF of double-width wire, about 65 ps of
 Elmore delay on the wire alone and about 140 ps of slew at the root, against 86 ps for the two

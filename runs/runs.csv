@@ -59,3 +59,14 @@ grt_r10,synth_r2,global route,-9.9,,14.8,0,,,,route_r7's global route (clean che
 route_r7,synth_r2,detailed route,10.4,,-4.4,0,0,,,one make signoff from a clean checkout of commit 130dbdc; 0 markers after 4 optimization iterations; 783002 um of wire
 eco_r7,synth_r2,eco,10.4,0.0,5.3,,0,,141774,route_r7's ECO round: hold -4.4 to +5.3 ps; 18 hold buffers; three clock nets split; 49 nets routed again; 0 markers; SLVT 33.93%
 signoff_r5,synth_r2,signoff,10.4,0.0,5.3,0,0,17623,141774,SIGNOFF PASS (28 passed); IR VDD 2.76% VSS 2.54%; own clock report FAIL: insertion delay 408.2 ps (limit 350) and skew 76.3 ps; SLVT 33.9%; grid share M6 39.7% M7 39.7%
+cts_r25,synth_r2,clock tree,,,,,,,,one buffer a branch of the H-tree (223 tree buffers; commit 7aa0061); latest leaf 355.3 ps by the stage's estimate (375.2 ps in route_r7)
+grt_r11,synth_r2,global route,4.8,,14.8,0,,,,cts_r25's global route; clock report with global-route parasitics 346.4 ps skew 79.8 ps (wide rule: the estimate scales its resistance)
+cts_r26,synth_r2,clock tree,,,,,,,,the second level's buffers as taps (not committed); latest leaf 377.7 ps; 162 of 560 leaves delayed; rejected
+cts_r27,synth_r2,clock tree,,,,,,,,cts_r25 with the trunk and tree at the minimum width and SLVT gate copies and leaf buffers (commit da221d7); latest leaf 349.5 ps; 5370 hold buffers in repair; SLVT 34.00% after 1045 swaps
+grt_r12,synth_r2,global route,-78.4,,14.4,0,,,,cts_r27's global route; clock report 405.8 ps skew 84.3 ps; median clock pin 344.9 ps
+cts_r28,synth_r2,clock tree,,,,,,,,cts_r27 with branch buffers moved to their child's side of a macro and taps at their leaves' mean (commit c5551d1 on branch clk8); latest leaf 349.9 ps
+grt_r13,synth_r2,global route,-38.3,,14.6,0,,,,cts_r28's global route; clock report 404.5 ps; median clock pin 344.9 ps
+route_r8,synth_r2,detailed route,-18.2,,-4.8,0,0,,,cts_r27 routed (branch clk6); routed extraction: clock 383.4 ps skew 90.3 ps; median clock pin 322.1 ps (360.9 ps in route_r7 final)
+eco_r8,synth_r2,eco,-18.3,,5.2,,0,,142775,route_r8's ECO (commit 574898d): RSZ-0074 caught and repaired without rebuffering; three rounds leave setup -18.3 ps at one endpoint; SLVT 33.91%
+eco_r9,synth_r2,eco,-17.9,,4.1,,0,,142773,route_r8's ECO (commit 906f33b): failed in round 2 on RSZ-0074; round 1 saved; final SPEF of that database: clock 370.0 ps skew 76.3 ps; SLVT 33.9%
+route_r9,synth_r2,detailed route,-22.0,,,0,0,,,cts_r28 routed; routed extraction: setup -22.0 ps at one endpoint; clock 379.5 ps skew 86.6 ps; not taken further

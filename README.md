@@ -20,7 +20,10 @@ equivalence, LVS, DRC, the routing check, the clock and electrical checks, stati
 2.76%, VSS 2.54%) and timing in both modes at SS, TT and FF (setup +10.4 ps, hold +5.3 ps). The
 project's own checks pass except one: the clock insertion delay is 408.2 ps against the 350 ps
 target (skew 76.3 ps passes). It is the one row of `signoff/pending`, with its figure and what
-limits it, after three different clock structures missed (`runs/route_r7.rst`).
+limits it, after three different clock structures missed (`runs/route_r7.rst`). This design is
+release 1.1 (see Releases). A fourth structure, on branch `clk6` and not in this flow, reads
+370.0 ps on its final SPEF but leaves a setup miss of 17.9 ps after its ECO round
+(`runs/route_r8.rst`).
 
 RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
 294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
@@ -46,7 +49,7 @@ is its sign-off. SS is 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
 | LVS | every pin on its net | PASS, no short | signoff_r5 |
 | static IR drop | at most 3% per rail | VDD 2.76% (17.4 mV), VSS 2.54% (16.0 mV); VDD 3.11% in signoff_r4 | signoff_r5 |
 | power | reported only | 146.3 mW on the sustained workload | signoff_r5 |
-| clock insertion delay | at most 350 ps | 408.2 ps at SS with the final SPEF (**missed**; 398.0 ps in route_r5, 382.6 ps in route_r4) | route_r7 (`make clock-report`) |
+| clock insertion delay | at most 350 ps | 408.2 ps at SS with the final SPEF (**missed**; 398.0 ps in route_r5, 382.6 ps in route_r4; 370.0 ps in route_r8 on branch `clk6`, whose setup misses) | route_r7 (`make clock-report`) |
 | clock skew | at most 80 ps | 76.3 ps (82.6 ps in route_r5) | route_r7 (`make clock-report`) |
 | SLVT share | at most 35% of cells | 33.9% of 141,774 cells | route_r7 (`make vt-share`) |
 | outline | 1.4:1 at 48% starting utilization | 294.192 x 209.520 um (1.404:1), 48.0% | synth_r2 |
@@ -69,6 +72,13 @@ Known weaknesses:
   rule (three times the minimum width, needed for M6.W.3) does not keep the first-level net on
   M6 and M7 over the west column: it still runs 58.5 um on M4 and M5 at minimum width. Three
   structures have missed (`signoff/pending`).
+- The wide rule itself buys no resistance in the extraction: the kit's rules give M6 and M7 one
+  resistance table, at the minimum width, and OpenRCX applies it to any width (101.7 um of M7 at
+  96 nm read 1,235 ohm in route_r7). A fourth structure on branch `clk6` (one buffer a branch,
+  the minimum width, SLVT leaves) reads 370.0 ps and 76.3 ps of skew on its final SPEF, but its
+  ECO round leaves one endpoint at -17.9 ps: the resizer times its changes on the incremental
+  global route (it read +9.1 ps there) and stops with RSZ-0074 on nets whose global route reaches
+  only some of their pins (`runs/cts_r25.rst`, `runs/route_r8.rst`). Neither cause was fixed.
 - VDD passes at 2.76% with 0.24 points of margin. Its worst cells are at row ends beside the
   macro columns, where a rail is fed from one side: the clock stage keeps its tree and trunk
   buffers 5 um off those ends, but hold buffers and other cells placed there are not held off
