@@ -8,23 +8,43 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# macro extents by unit
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set macro_bottom 1e9
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  if { [regexp {^g_lane} [$inst getName]] } {
+    set macro_bottom [expr {min($macro_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  }
+  if { [[$inst getMaster] getName] == "fakeregfile_64x64" } {
+    set regfile_left [ord::dbu_to_microns [$box xMin]]
+  }
+}
+
 # M1 rails and M7 straps
 # The M7 straps take the widest entry of the layer's width table and alternate VDD and VSS.
 # Their pitch follows the drop map: 2 um a net over the west macro column, where the north-west
 # K macro stands farthest from the VSS bumps, 2.8 um over the gradient unit and the register
-# file, 5 um over the dot tree and the east bank column, where the drop is lowest, and 4 um
-# elsewhere. The VDD strap at x 227.16 um crosses the register file inside the landing square
-# of the bump beside it. A band gives the core offset of its first VSS strap, the pitch per net
-# and the number of strap pairs. The last band runs to the core's east edge.
+# file, 5 um over the east bank column and about 5 um over the cells between the bias column and
+# the gradient unit, and 4 um over the rest of region A and the bias column. Region A and the
+# bias column count from the core's west edge. The 2.8 um band keeps its place against the
+# register file, so that three straps of each net cross the macro, and the bank band follows it.
+# A band gives the core offset of its first VSS strap, the pitch per net and the number of strap
+# pairs. The last band runs to the core's east edge.
 set m7_width 0.544
-set m7_bands {
-  1.0   2.0 14
-  29.0  4.0 26
-  133.0 5.0 6
-  162.0 4.0 8
-  192.8 2.8 18
-  245.0 5.0 {}
-}
+set regfile_band [expr {$regfile_left - $core_left - 31.272}]
+set bank_band [expr {$regfile_band + 2.8 * 18 + 1.8}]
+set middle_pairs [expr {round(($regfile_band - 133.0) / 5.0)}]
+set middle_pitch [expr {0.004 * floor(($regfile_band - 133.0) / $middle_pairs / 0.004)}]
+set m7_bands [list \
+  1.0   2.0 14 \
+  29.0  4.0 26 \
+  133.0 $middle_pitch $middle_pairs \
+  $regfile_band 2.8 18 \
+  $bank_band 5.0 {}]
+puts "m7 bands: $m7_bands"
 
 proc add_m7_straps {grid} {
   global m7_width m7_bands
@@ -49,17 +69,25 @@ add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.078 0.078} -max_columns
 # and kept narrow enough (0.288 um) to clear the stack pads of the other net's rails beside it.
 # Rails alternate every 0.27 um with VSS on the core's lower edge, and pdngen takes the offset as
 # the centre line of the first strap, which is VSS. Each set repeats every 4.86 um per net, and
-# the three sets lie 1.62 um apart, the densest arrangement the rail stacks leave. The first set
-# runs over the whole core, the second from the lowest macros up (79.92 um) and the third from
-# 120.42 um over the north half of region A, so M6 stays within its track limit. No set has
-# a strap on the core's top rail, where pdngen would clip it. The sets sit in grids of their own
-# that repeat the M7 straps: in the follow-pin grid pdngen refuses the M7 stacks to every rail
-# within 0.54 um of an M6 strap (PDN-0178, PDN-0179). The V6 array of a strap takes two rows
-# 0.2 um apart, clear of the one row of the rail stack that passes through the middle of the
-# strap (V6.S.1-2-3).
+# the three sets lie 1.62 um apart, the densest arrangement the rail stacks leave. The second set
+# starts on the VSS rail 2 um above the lowest macros and the first, over the whole core, 1.62 um
+# below the second in its period, so that every SRAM meets the sets in the same phase of its
+# supply stripes as in release 1.3. The third starts on the last rail of its phase (40.5 um above
+# the second, in whole periods) below the north clusters of region A, which it covers as in
+# release 1.3, and no lower, since the lowest macros stand nearer the south edge of a shorter core
+# and M6 must stay within its track limit. No set has a strap on the core's top rail, where
+# pdngen would clip it. The sets sit in grids of their own that repeat the M7 straps: in the
+# follow-pin grid pdngen refuses the M7 stacks to every rail within 0.54 um of an M6 strap
+# (PDN-0178, PDN-0179). The V6 array of a strap takes two rows 0.2 um apart, clear of the one row
+# of the rail stack that passes through the middle of the strap (V6.S.1-2-3).
 set m6_width 0.288
 set m6_pitch 4.86
-foreach {name vss_rail} {ties 0.54 ties_north 79.92 ties_top 120.42} {
+set north_offset [expr {0.54 * round(($macro_bottom - $core_bottom + 2.06) / 0.54)}]
+set core_offset [expr {fmod($north_offset - 1.62, $m6_pitch)}]
+set north_clusters [expr {$macro_bottom - $core_bottom + 63.696}]
+set top_offset [expr {$north_offset + 40.5 + $m6_pitch * floor(($north_clusters - $north_offset - 40.5) / $m6_pitch)}]
+puts "m6 sets: $core_offset $north_offset $top_offset"
+foreach {name vss_rail} [list ties $core_offset ties_north $north_offset ties_top $top_offset] {
   define_pdn_grid -name $name -voltage_domains CORE
   add_pdn_stripe -grid $name -layer M6 -width $m6_width -pitch $m6_pitch -offset $vss_rail \
     -spacing [expr {$m6_pitch / 2 - $m6_width}] -starts_with GROUND

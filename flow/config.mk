@@ -13,12 +13,12 @@ export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregf
 
 # synthesis
 # LVT comes first so that flops, tie cells and the clock buffers of later stages are LVT.
+# The own script keeps every module, so that cells keep their unit's name for placement by
+# query and the clock gate, synchronizer and reset synchronizer wrappers stay whole.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
-export SYNTH_ARGS = -noabc
-export ADDER_MAP_FILE =
-# Every module keeps its hierarchy: cells keep their unit's name for placement by query,
-# and the clock gate, synchronizer and reset synchronizer wrappers stay whole.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT = $(dir $(DESIGN_CONFIG))synth.tcl
+export FLOW_ABC_SCRIPT = $(dir $(DESIGN_CONFIG))abc.script

@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-xcheck clock-report clock-path clock-report-cases clock-net-table clock-net-table-cases ir-estimate vt-share gds-layers
+.PHONY: scan-shift reset-xcheck clock-skew clock-report clock-path clock-report-cases clock-net-table clock-net-table-cases ir-estimate vt-share gds-layers
 
 CHECKS_DIR := $(BUILD)/checks
 
@@ -22,6 +22,9 @@ IR_ESTIMATE_POWER_MW ?=
 IR_ESTIMATE_WORK ?= $(CHECKS_DIR)/ir_estimate
 VT_SHARE_INPUT ?= $(FLOW_RESULTS)/3_resized.odb
 GDS_LAYERS_INPUT ?= $(FLOW_RESULTS)/6_final.gds
+CLOCK_SKEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SKEW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_SKEW_CORNER ?= SS
 
 # scan shift through every chain, netlist (.v) or database (.odb)
 scan-shift:
@@ -103,3 +106,8 @@ vt-share:
 # no shape on M8, M9 or their vias
 gds-layers:
 	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_LAYERS_INPUT)
+
+# clock arrivals and spreads of clk on the final database at one corner, without a limit
+clock-skew:
+	CLOCK_SKEW_DB=$(CLOCK_SKEW_DB) CLOCK_SKEW_SDC=$(CLOCK_REPORT_SDC) CLOCK_SKEW_SPEF=$(CLOCK_SKEW_SPEF) \
+		CLOCK_SKEW_CORNER=$(CLOCK_SKEW_CORNER) openroad -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl

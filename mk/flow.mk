@@ -1,4 +1,4 @@
-.PHONY: frozen-views stack synth floorplan macros pins taps pdn scan place resize cts repair grt route eco fill final gds views \
+.PHONY: views stack synth floorplan macros pins taps pdn scan place resize cts repair grt route eco fill final gds views \
 	check-floorplan grid-share placed-picture routed-picture FORCE
 
 FLOW_DIR ?= $(BUILD)/flow
@@ -38,9 +38,9 @@ stack: $(STACK_DIR)/config.mk
 $(BUILD)/stack/inputs.hash: flow/make_stack.py FORCE
 	$(call input_hash,flow/make_stack.py,$(FLOW_HOME))
 
-# The frozen design keeps release 1.2's technology LEF, with the kit's V1 rule.
+# Every stage reads the technology LEF with V1's corner rule.
 $(STACK_DIR)/config.mk: $(BUILD)/stack/inputs.hash
-	python3 flow/make_stack.py --out $(BUILD)/stack --v1-rule kit
+	python3 flow/make_stack.py --out $(BUILD)/stack
 
 $(STACK_DIR)/lef/asap7_tech_7m.lef: $(STACK_DIR)/config.mk
 
@@ -50,7 +50,7 @@ synth: $(FLOW_RESULTS)/1_synth.v
 # The SDC is left out: synthesis takes its clock from ABC_CLOCK_PERIOD_IN_PS, and the floorplan
 # stage reads the SDC again.
 $(FLOW_DIR)/synth.hash: $(STACK_DIR)/config.mk FORCE
-	$(call input_hash,$(FLOW_RTL) flow/config.mk $(STACK_DIR)/config.mk,$(FLOW_DONT_USE))
+	$(call input_hash,$(FLOW_RTL) flow/config.mk flow/synth.tcl flow/abc.script $(STACK_DIR)/config.mk,$(FLOW_DONT_USE))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_DIR)/synth.hash
 	@mkdir -p $(FLOW_LOGS)
@@ -141,8 +141,7 @@ FLOW_VIEWS := $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/abg_tile.lef $(FLOW_RE
 	$(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_RESULTS)/abg_tile_$(corner).lib $(FLOW_RESULTS)/abg_tile_$(corner).spef) \
 	$(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_RESULTS)/abg_tile.$(mode).sdc)
 
-# the frozen design's views; make views writes the ECO's (flow_v1eco.mk)
-frozen-views: $(FLOW_VIEWS)
+views: $(FLOW_VIEWS)
 
 $(FLOW_RESULTS)/abg_tile.lef $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc: \
 		$(FLOW_RESULTS)/6_final.odb

@@ -6,24 +6,20 @@ SIGNOFF_CHECKS_OUT := $(BUILD)/signoff/own_checks
 SIGNOFF_ARGS ?=
 
 # The sign-off command and the project's own checks all run, each on the final views, and the
-# target fails at the end if any of them failed.
-# The release is the V1 ECO of the frozen design: the sign-off command runs on the ECO's
-# configuration, and every project check on the ECO's views, with the V1 pair check on the whole
-# die. The placed-design check reads the frozen placed database, which the ECO keeps. The wire
-# comparison lists every net that the ECO routed again. The target fails at the end if any of them
-# failed.
-signoff: $(ECO_VIEWS)
+# target fails at the end if any of them failed. The V1 pair check reads the final database,
+# which is routed with V1's corner rule from the start.
+signoff: $(FLOW_VIEWS)
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
 	@failed=""; \
-	signoff run signoff/abg_tile_v1eco.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/abg_tile_compact.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in scan-shift reset-xcheck clock-report vt-share check-floorplan grid-share gds-layers views-check \
-			v1-pairs wire-changes; do \
+			v1-pairs; do \
 		case $$check in \
-			scan-shift) arguments="SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" ;; \
-			clock-report) arguments="CLOCK_REPORT_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef" ;; \
-			vt-share) arguments="VT_SHARE_INPUT=$(ECO_RESULTS)/6_final.odb" ;; \
-			grid-share) arguments="GRID_SHARE_INPUT=$(ECO_RESULTS)/6_final.odb" ;; \
-			gds-layers) arguments="GDS_LAYERS_INPUT=$(ECO_RESULTS)/6_final.gds" ;; \
+			scan-shift) arguments="SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v" ;; \
+			clock-report) arguments="CLOCK_REPORT_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef" ;; \
+			vt-share) arguments="VT_SHARE_INPUT=$(FLOW_RESULTS)/6_final.odb" ;; \
+			grid-share) arguments="GRID_SHARE_INPUT=$(FLOW_RESULTS)/6_final.odb" ;; \
+			gds-layers) arguments="GDS_LAYERS_INPUT=$(FLOW_RESULTS)/6_final.gds" ;; \
 			*) arguments="" ;; \
 		esac; \
 		$(MAKE) --no-print-directory $$check $$arguments 2>&1 | tee $(SIGNOFF_CHECKS_OUT)/$$check.log; \

@@ -1,7 +1,6 @@
 .PHONY: views-check lef-check liberty-check gds-check netlist-check views-check-cases
 
-# the released views are the V1 ECO's
-VIEWS_DIR ?= $(ECO_RESULTS)
+VIEWS_DIR ?= $(FLOW_RESULTS)
 VIEWS_CHECK_DIR ?= $(BUILD)/checks/views
 VIEWS_CASES := tests/cases/views
 VIEWS_CASE_DIR := $(BUILD)/checks/views_cases
@@ -9,7 +8,7 @@ VIEWS_MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 
 # inputs, each a path that can be given on the command line
 LEF_CHECK_LEF ?= $(VIEWS_DIR)/abg_tile.lef
-LEF_CHECK_TECH ?= $(STACK_V1_DIR)/lef/asap7_tech_7m.lef
+LEF_CHECK_TECH ?= $(STACK_DIR)/lef/asap7_tech_7m.lef
 LEF_CHECK_NETLIST ?= $(VIEWS_DIR)/6_final.v
 LEF_CHECK_DEF ?= $(VIEWS_DIR)/6_final.def
 LEF_CHECK_MACRO ?= abg_tile

@@ -1,13 +1,11 @@
-include = ["signoff/abg_tile.limits.toml", "signoff/abg_tile.bumps.toml"]
+include = ["signoff/abg_tile_compact.limits.toml", "signoff/abg_tile_compact.bumps.toml"]
 design = "design.json"
 
 [vars]
-# the ECO's results, and the frozen design of release 1.2 that it starts from
-results = "build/flow/results/asap7/abg_tile/v1eco"
-frozen_results = "build/flow/results/asap7/abg_tile/base"
+results = "build/flow/results/asap7/abg_tile/base"
 
 [files]
-synth = "$frozen_results/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -36,37 +34,22 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # seven-layer stack
 [platform]
 lef = [
-  "build/stack_v1/asap7/lef/asap7_tech_7m.lef",
+  "build/stack/asap7/lef/asap7_tech_7m.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
-# The ECO routes the nets whose V1 cuts break the corner rule again, and the router moves a few
-# neighbours while it clears its markers, on every routing layer from M1 (the VIA12 pads) to M7.
-# Sign-off holds the layers named under 'layers' unchanged, so none is named: the cells, fill and
-# everything below M1 stay as they were (base_layers), and make wire-changes lists every net whose
-# wire changed.
-[frozen]
-start = "$frozen_results/6_final.odb"
-keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "metal-only ECO: the nets whose V1 cuts break the corner rule are routed again on the frozen placement"
-
+# outline, fixed with the netlist of synth_r10: 267.840 x 190.080 um (1.4:1 at 48% starting utilization)
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "die_area_um2"
+min = 50910
+max = 50912
 
+# the release's target
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "die_area_um2"
+max = 54000
 
 # ir drop
 [power]
