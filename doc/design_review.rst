@@ -174,7 +174,10 @@ and are signed off in release 1.2 (route_r12, signoff_r6). DR-52 to DR-57 come f
 the V1 ECO's plan alone against the requirements, DR-49 and the deck's V1 rules, with worked cases
 (a pair against a cell's cut and against a rail stack, a rerouted clock net, the frozen table, the
 timing after the route, the DEF round trip and the pair script's geometry), and from its first
-run.
+run. DR-58 to DR-69 come from a review of the compact outline's plan (Compact outline) alone
+against the requirements and release 1.3's physical design, with worked cases (macro stacks in
+the shorter core, the drop with the bump lattice, the SLVT share, pins per edge, the clock's
+farthest leaf, hold at FF), after place_r7 and before the first full run.
 
 .. list-table::
    :header-rows: 1
@@ -571,3 +574,98 @@ run.
        known place (169.774, 106.011 um) was found on another routed database, which is no longer
        at hand. Sign-off's drc ran on further draws of the ECO's GDS (``runs/release_1_3.rst``).
      - ``runs/release_1_3.rst``
+   * - DR-58
+     - The compact outline differs from the outline fixed at RTL freeze, although the RTL is
+       the same, so the outline target of release 1.3 cannot hold for it.
+     - high
+     - The derivative has its own locked limits (``signoff/abg_tile_compact.limits.toml``),
+       which leave release 1.3's outline goal out, and its configuration fixes the outline at
+       synth_r10's 267.840 x 190.080 um and holds the die to at most 54,000 um2. Release 1.3
+       keeps its own limits and builds from its tag.
+     - ``signoff run --only lock`` and the goals of ``signoff/abg_tile_compact.toml`` at the
+       first sign-off of the compact outline
+   * - DR-59
+     - The plan gave 37% fewer cells from the same RTL without naming the changed synthesis,
+       and cited the run by a record of another name.
+     - medium
+     - Compact outline, Outline, names the four changes (Brent-Kung carries, Booth multipliers,
+       constants across module boundaries, one area mapping in ABC) and the flop count;
+       ``runs/synth_r3.rst`` is the record of synth_r3 to synth_r10.
+     - sign-off's equivalence check on the compact outline's final netlist
+   * - DR-60
+     - Placed at 51.2% of the core with repair buffers, the design could fall outside the
+       floorplan check's 48% +- 3 window.
+     - medium
+     - None needed: the check reads the placed database before repair and read 49.4% on
+       place_r7. The repaired and routed figures are reported, not held to the window.
+     - ``make check-floorplan`` on place_r7 (``runs/place_r7.rst``)
+   * - DR-61
+     - The south band under the macros keeps 75% of its height for the same buses, and the plan
+       gave neither its cell area nor a congestion figure.
+     - medium
+     - The placement stage's congestion estimate on place_r7 wrote no overflow report. The
+       band's share of cells is to be read with the global route.
+     - the global-route stage of the first full run (open)
+   * - DR-62
+     - The drop estimate feeds each rail at its M7 pins, so the bumps can only add to 18.12 mV
+       against 18.9 mV on VDD, and the spreading from a bump over two tie sets may reach 11 mV.
+       The worst spot is 27 um from its VDD bump.
+     - high
+     - Sign-off's IR solver with the bumps is to be run on the compact outline before its
+       release; if VDD exceeds 3%, the M7 pitch over the lane channel of the east stack of
+       region A goes to 2 um, paid for by the 5 um bands. Open.
+     - sign-off's static IR check of the first full run (open)
+   * - DR-63
+     - The power estimate (133 mW) scales the cells' power by placed area, but flops and the
+       clock tree do not shrink with the logic, and no workload activity exists for the new
+       netlist.
+     - medium
+     - The estimate is marked as such in the plan. Sign-off's power on the sustained workload
+       is the figure of record.
+     - sign-off's power of the first full run (open)
+   * - DR-64
+     - The register file no longer lies in a bump's landing square, so release 1.3's 9.9 mV on
+       VDD at the file no longer holds, and the plan gave no figure.
+     - medium
+     - The plan says so. The file's drop per rail is to be read from sign-off's IR solver; if
+       VDD at the file exceeds release 1.3's VSS figure (15.6 mV), straps of its net are added
+       between the file and the (220, 60) um square.
+     - sign-off's static IR check of the first full run, at ``lsed_file`` (open)
+   * - DR-65
+     - Starting the third tie set at 125.28 um removed the VDD tie over the north Q macros that
+       release 1.3's phase gave them.
+     - medium
+     - The third set starts on the last rail of its phase below the north clusters (120.42 um
+       from the core's lower edge), which keeps release 1.3's phase against the north macros.
+       M6 reads 39.7%, and no SRAM has fewer than four stacks on a net.
+     - ``make pdn`` and ``make grid-share`` on place_r7
+   * - DR-66
+     - The routed insertion delay of about 296 ps is projected by one ratio from 346.7 ps on
+       placement parasitics, 3.3 ps under the limit, and rests on the clock nets being routed
+       first.
+     - medium
+     - The limit is judged on routed parasitics only. The flow's global-route stage routes
+       every clock net first, as in release 1.2 and 1.3.
+     - ``make clock-report`` and ``make clock-path`` on the global route and the final SPEF of
+       the first full run (open)
+   * - DR-67
+     - Hold at FF was given without a figure, while shorter wires may need more hold buffers in
+       the crowded south band.
+     - medium
+     - Hold slack, buffer count and area after the repair stage are to be recorded, split into
+       scan links and functional paths.
+     - the repair stage and sign-off's hold check of the first full run (open)
+   * - DR-68
+     - The scale multiplier lost release 1.3's 4 um band, which release 1.3 needed to keep its
+       cells under 18.9 mV.
+     - low
+     - The middle band takes 4.776 um. The multiplier's cells are to be read in the drop of
+       DR-62.
+     - sign-off's static IR check of the first full run (open)
+   * - DR-69
+     - The plan gave release 1.3's west bank column at 226.232 um (the register file's x) and
+       the die as 17.5% smaller, and mixed the core and die frames.
+     - low
+     - Corrected: 234.592 um, region E moves 26.4 um west, the die is 17.4% smaller, and the
+       frame of each figure is named.
+     - a reread of Compact outline

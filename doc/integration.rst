@@ -8,8 +8,10 @@ register port on the south edge. The die is 294.192 x 209.520 um (1.4:1), fixed 
 (abg_tile specification, Derived sizes). The ports and registers are specified in the interface
 specification (abg_tile interface).
 
-These notes describe release 1.3: release 1.2's routed design (the flow of commit 504f58e) with
-a metal-only ECO that gives V1 the deck's corner rule. One ``make signoff`` into a build folder
+These notes describe release 1.3, which builds from its tag ``v1.3``: release 1.2's routed
+design (the flow of commit 504f58e) with a metal-only ECO that gives V1 the deck's corner rule.
+The main line builds a derivative with a compact outline (267.840 x 190.080 um), which is not
+signed off yet; its views and pin places will be given here beside release 1.3's at its release. One ``make signoff`` into a build folder
 that started empty (route_r13) rebuilt release 1.2's final database byte for byte, applied the
 ECO, and was judged by sign-off on the ECO's configuration, which gave SIGNOFF PASS (signoff_r8),
 and by ``signoff run --release`` on the same views (``runs/release_1_3.rst``). Function,
@@ -297,7 +299,7 @@ The chip feeds the block from package bumps on M7 on a 40 um checkerboard centre
 (20 + 40i, 20 + 40j) um from the die origin, VDD where i + j is even and VSS where it is odd. Each
 bump lands on a 15 um square that holds an M7 strap of its net. The die holds 18 VDD and 17 VSS
 bumps, and ``make bumps`` writes them as the feed points of the IR analysis
-(``signoff/abg_tile.bumps.toml``).
+(``signoff/abg_tile.bumps.toml`` at the tag ``v1.3``).
 
 .. list-table::
    :header-rows: 1

@@ -29,9 +29,9 @@ cells' own cuts. By default the generator gives V1 two cut classes (the kit's 18
 18 x 19 nm cuts) and a ``LEF58_SPACINGTABLE`` with a default of 18 nm, a PRL of 17 nm and 23 nm
 for every pair of classes below it: the router keeps 23 nm, Euclidean, unless the sides of two
 cuts overlap by more than 17 nm, that is, are aligned exactly. With ``--v1-rule kit`` it writes
-the technology LEF without the rule, as in release 1.2: ``make stack`` writes that one into
-``build/stack`` for the frozen design, and ``make stack-v1`` the default into ``build/stack_v1``
-for the V1 ECO.
+the technology LEF without the rule, as in release 1.2, which the V1 corner case uses to show
+the rule's effect. ``make stack`` writes the default into ``build/stack``, so the compact outline
+routes with the rule from the start.
 
 Outline
 -------
@@ -207,7 +207,7 @@ Supply block pins are on the M7 straps. The stage fails if a supply pin of any i
 unconnected, if ``check_power_grid`` finds an unconnected shape on VDD or VSS, if a macro has
 fewer stacks on a net than planned (three for an SRAM, 54 for the register file), or if a bump
 landing square (15 um, centred on (20 + 40i, 20 + 40j) um, VDD where i + j is even) holds no M7
-strap of its net. The bump feed points for sign-off (``signoff/abg_tile.bumps.toml``) are the
+strap of its net. The bump feed points for sign-off (``signoff/abg_tile_compact.bumps.toml``) are the
 strap points inside the landing squares, so they are generated again from the grid database
 (``make bumps``) whenever the straps move.
 
@@ -564,7 +564,8 @@ V1 ECO
 ------
 
 Release 1.3 is release 1.2's routed design with a metal-only ECO (``flow/7_v1_eco.tcl``, ``make
-v1-eco``) that gives it V1's corner rule. The frozen stages are unchanged, so their input hashes
+v1-eco``) that gives it V1's corner rule. The ECO stage and its scripts are in the tree at the
+tag ``v1.3``; the main line builds the compact outline, which needs no ECO. The frozen stages are unchanged, so their input hashes
 and the final database are release 1.2's. The ECO stage writes the frozen database's global-route
 guides and a list of its cells, reads the frozen final DEF and the guides into the technology LEF
 with the rule in a session of its own (``flow/v1_eco_start.tcl``), and copies the frozen
@@ -606,12 +607,12 @@ Flow
 
    * - target
      - stage
-     - database (``build/flow/results/asap7/abg_tile/base``, the ECO's in ``v1eco``)
+     - database (``build/flow/results/asap7/abg_tile/base``)
    * - ``make stack``
      - seven-layer stack
      - ``build/stack/asap7``
    * - ``make synth``
-     - ORFS synthesis at the WC corner, LVT first, then RVT and SLVT
+     - ORFS synthesis with the own script (``flow/synth.tcl``) at the WC corner, one area mapping in ABC
      - ``1_synth.v``
    * - ``make floorplan``
      - outline, rows, tracks; fails on an unconstrained endpoint or a constraint that matches
@@ -668,14 +669,11 @@ Flow
    * - ``make gds``
      - GDS and the M8/M9 check
      - ``6_final.gds``
-   * - ``make v1-eco``
-     - the V1 ECO on the frozen final database, with the same outputs as the final stage
-     - ``v1eco/6_final.odb`` and the rest of the final stage's files
    * - ``make views``
-     - every hand-off view of the ECO, Liberty at three corners
-     - ``v1eco/abg_tile_slow.lib``, ``v1eco/abg_tile_typical.lib``, ``v1eco/abg_tile_fast.lib``
+     - every hand-off view, Liberty at three corners
+     - ``abg_tile_slow.lib``, ``abg_tile_typical.lib``, ``abg_tile_fast.lib``
    * - ``make signoff``
-     - the whole flow and the ECO from a clean checkout, ``signoff run`` on the ECO's
+     - the whole flow from a clean checkout, ``signoff run`` on the compact outline's
        configuration and the project's own checks
      - ``build/signoff/full``, ``build/signoff/own_checks``
 
@@ -691,11 +689,11 @@ overwrite it, because it has no scan equivalent. Timing up to the tree is at SS 
 wires estimated at M5's resistance.
 
 ``make signoff`` runs every check even when one fails, and fails at the end if any failed:
-``signoff run signoff/abg_tile_v1eco.toml --out build/signoff/full``, then, on the ECO's views,
-the scan shift simulation on the final netlist, the four-state reset simulation, insertion delay
-and skew with the final SPEF, the SLVT share, the floorplan and chain check (on the frozen placed
-database, which the ECO keeps), the grid track share, the M8/M9 check of the GDS, the views'
-read-back, the V1 pair check and the wire comparison with the frozen database.
+``signoff run signoff/abg_tile_compact.toml --out build/signoff/full``, then the scan shift
+simulation on the final netlist, the four-state reset simulation, insertion delay and skew with
+the final SPEF, the SLVT share, the floorplan and chain check on the placed database, the grid
+track share, the M8/M9 check of the GDS, the views' read-back and the V1 pair check on the final
+database.
 
 ``scripts/check_floorplan.py`` holds the placed database and ``flow/settings.tcl`` to the
 floorplan and scan targets: utilization 48% within 3 points, aspect 1.4 within 1%, routing

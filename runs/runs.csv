@@ -100,3 +100,14 @@ route_r13,synth_r2,V1 ECO,10.5,0.0,5.3,0,0,17711,142703,make final at b63f7d0 (9
 signoff_r8,synth_r2,signoff,10.5,0.0,5.3,0,0,17711,142703,SIGNOFF PASS on signoff/abg_tile_v1eco.toml (28 passed; lock and record not applicable outside the project folder); frozen check 0 cells added removed resized or moved; IR VDD 2.58% VSS 2.55%; every project check PASS; SLVT 34.0%; grid share M6 39.7% M7 39.7%
 release_1_3,synth_r2,sign-off --release,10.5,0.0,5.3,0,0,17711,142703,signoff run --release on route_r13's views at 1e22ebe: SIGNOFF PASS (30 passed; lock and record pass)
 drc_r3,synth_r2,drc draws,,,,,0,,,sign-off's drc on route_r13's GDS: default draw and seeds 1 to 4 pass; 360 of 630 windows drawn in all
+synth_r3,LANES 16,synth,,,,,,13946,118411,Brent-Kung carries (Kogge-Stone map dropped); ORFS speed script
+synth_r4,LANES 16,synth,,,,,,13869,117849,synth_r3 with Booth multipliers
+synth_r5,LANES 16,synth,,,,,,16079,144841,ABC_AREA 1 with Kogge-Stone; multipliers grow
+synth_r6,LANES 16,synth,,,,,,14638,128316,synth_r4 with ABC_AREA 1
+synth_r7,LANES 16,synth,,,,,,14113,123779,synth_r6 with constants across module boundaries (-hieropt)
+synth_r8,LANES 16,synth,,,,,,13323,112968,synth_r4 with -hieropt; ORFS speed script
+synth_r9,LANES 16,synth,,,,,,12464,103857,own synthesis script: one restructuring round in ABC
+synth_r10,LANES 16,synth,,,,,,10531,83883,own synthesis script: one area mapping in ABC without buffering or sizing; compact outline 267.840 x 190.080 um (50911 um2)
+place_r5,synth_r9,resize,-2.6,-10.5,,,,13552,,trial with every buffer removed at the floorplan and release 1.3's grid (check relaxed); WNS -7374.2 before repair
+place_r6,synth_r10,resize,-4.1,-25.4,,,,12113,,trial with every buffer removed at the floorplan and release 1.3's grid (check relaxed); WNS -6584.0 before repair
+place_r7,synth_r10,resize,-7.4,-69.4,,,,12128,88171,compact outline with the committed flow; grid M6 39.7% M7 39.8%; clock tree 346.7 ps from the pin skew 46.3 ps (placement parasitics); SLVT 2.0%; IR estimate VDD 2.88% VSS 2.23% at 133 mW

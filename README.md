@@ -18,7 +18,7 @@ This design is release 1.3 (see Releases): release 1.2's routed design with a me
 that gives V1 the deck's corner rule. One `make signoff` into a build folder that started empty
 (route_r13, from clean checkouts of commits b63f7d0 and 98a59ab) rebuilt release 1.2's final
 database byte for byte, applied the ECO and gave SIGNOFF PASS on the ECO's configuration
-`signoff/abg_tile_v1eco.toml` (signoff_r8): function, equivalence, the frozen check (no cell
+`signoff/abg_tile_v1eco.toml` (signoff_r8, in the tree at the tag): function, equivalence, the frozen check (no cell
 added, removed, resized or moved), LVS, DRC, the routing check, the clock and electrical checks,
 static IR drop (VDD 2.58%, VSS 2.55%) and timing in both modes at SS, TT and FF (setup +10.5 ps,
 hold +5.3 ps). Every project check passes, the clock insertion delay among them: 319.1 ps from
@@ -31,8 +31,39 @@ leaves, one buffer a branch, copies of the unit clock gates as leaves, and every
 globally routed before the signals, so that the tree crosses the macro columns straight on M6
 (`runs/route_r11.rst`, `runs/route_r12.rst`, Physical design, Clock tree).
 
+The main line now builds a derivative of the same tile with a smaller outline, which is not
+signed off yet (Compact outline, below). Release 1.3 stays the released design and builds from
+its tag: `git checkout v1.3`, then `make signoff`.
+
 RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
 294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
+
+Compact outline
+---------------
+
+The derivative keeps the RTL, ports, function, clocks, modes and limits, and recovers the area
+that the function does not need at synthesis: Brent-Kung carries in place of the Kogge-Stone
+map that ORFS adds, Booth multipliers, constants across module boundaries, and one area mapping
+in ABC without the speed script's restructuring, buffering and sizing (`flow/synth.tcl`,
+`flow/abc.script`, `runs/synth_r3.rst`). The RTL is unchanged. Its limits are
+`signoff/abg_tile_compact.limits.toml` and its configuration `signoff/abg_tile_compact.toml`,
+which fixes the outline and holds the die to at most 54,000 um2. The plan is `doc/compact.rst`.
+
+![placed compact outline](runs/place_r7.png)
+
+| figure | release 1.3 | compact | run |
+|---|---|---|---|
+| cells at synthesis | 133,653 | 83,883 | synth_r2, synth_r10 |
+| standard-cell area at synthesis | 15,607 um2 | 10,533 um2 | synth_r2, synth_r10 |
+| die | 294.192 x 209.520 um, 61,639 um2 | 267.840 x 190.080 um, 50,911 um2 (target at most 54,000) | synth_r10 |
+| placed timing at SS after repair | -195.9 ps before repair at place_r2 | -7.4 ps (TNS -69.4 ps) | place_r7 |
+| grid track share | M6 39.7%, M7 39.7% | M6 39.7%, M7 39.8% | place_r7 |
+| clock tree, placement parasitics | 373.3 ps from the pin, skew 44.9 ps | 346.7 ps, skew 46.3 ps | place_r7 |
+| SLVT share | 34.0% (routed) | 2.0% (clock-tree database) | place_r7 |
+| static IR estimate at the clock-tree database | 2.89% VDD (ir_r1, release 1.1) | 2.88% VDD, 2.23% VSS at 133 mW | place_r7 |
+
+The compact figures come from the flow of commit af5bf84, in the build of place_r7. Routing, sign-off and the release run have not run on the compact outline.
+CI runs its flow through placement.
 
 Targets and results
 -------------------
@@ -88,11 +119,15 @@ Known weaknesses:
   repaired.
 - Sign-off records a figure `clock_skew_ns` of 79.8 ps for signoff_r8 and signoff_r6 (85.3 ps
   in signoff_r5), which it holds to no limit; the project's clock report, the check of the 80 ps
-  target, reads 45.0 ps (45.2 ps in release 1.2). The report takes every register and macro clock pin of `clk` (9,702) at its late
-  arrival. Sign-off's help says its figure counts registers only, not macro pins. On release
-  1.1, the registers' mean of early and late arrival spread by 67.7 ps at SS and OpenSTA's
-  `report_clock_skew` read 113.9 ps; none of these is sign-off's figure, so how sign-off forms it
-  is still open.
+  target, reads 45.0 ps (45.2 ps in release 1.2). Sign-off's clock arrival figures are
+  reproduced by `make clock-skew` on route_r13's final database and SPEF: each is the mean of
+  the early and late arrival over the 9,679 register clock pins of `clk`, without the macro
+  pins, with the SDC's derates of 0.95 and 1.05 and its drive on the clock port (292.18 ps at
+  SS, 242.05 ps at TT, 217.46 ps at FF, as sign-off's figures). Its skew figure is not
+  reproduced and stays unexplained: on the same inputs at SS the latest late less the earliest
+  early arrival is 87.6 ps, the late spread 45.0 ps, the spread of the mean 39.0 ps, and
+  OpenSTA's setup skew without clock uncertainty 81.3 ps. The compact outline's figure has not
+  been formed yet.
 - VDD passes at 2.58% with 0.42 points of margin, at a Q macro's supply pins of lane group 3.
 - The tie straps take 39.7% of M6 and M7 against the 40% limit. `scripts/grid_share.py` counts
   wires and via pads from the grid database but not the via shapes themselves.
@@ -120,8 +155,9 @@ Known weaknesses:
 - The cause of RSZ-0074 (an incremental global route that reaches only some pins of a net that
   the previous round resized) was not found. The ECO stage ends a round's timing repair on its
   second occurrence instead of stopping; it did not occur in route_r10 or route_r12.
-- The FP32 adder maps to about 3,000 cells, and its 25 instances make up over half the cell
-  count. The outline follows from that netlist.
+- In release 1.3 the FP32 adder maps to about 3,000 cells, and its 25 instances make up over
+  half the cell count. The outline follows from that netlist. The compact outline's synthesis
+  maps it to about 1,800 cells (`runs/synth_r3.rst`).
 - One mutant survives: bias macro 1 read on every bias read. The extra read lands in a register
   that is never selected while it holds the wrong word, so no legal input shows it at an output.
 - The bank read-to-write-back bound is checked only by the reducer's unit bench, since it is not
@@ -138,14 +174,15 @@ Releases
 --------
 
 Release 1.3 (tag `v1.3`) is release 1.2's routed design with the V1 ECO
-(`flow/7_v1_eco.tcl`). The frozen stages are release 1.2's, unchanged, and `make` rebuilds
+(`flow/7_v1_eco.tcl` at the tag). It builds from its tag, since the main line's flow now builds
+the compact outline and no longer holds the ECO stage. The frozen stages are release 1.2's, unchanged, and `make` rebuilds
 release 1.2's final database byte for byte from them; the stack script writes release 1.2's
 technology LEF for them (`--v1-rule kit`) and the one with V1's corner rule for the ECO and for
 new blocks. The ECO reads the frozen final design into the technology with the rule, routes again
 the 20 nets whose `VIA12` cuts stood 18.0 to 18.4 nm from a cell's own V1 cut, and adds, removes,
 resizes or moves no cell. `make views` and `make signoff` rebuild the frozen design and apply the
 ECO, and the release figures come from the ECO's configuration `signoff/abg_tile_v1eco.toml`;
-the frozen design's own configuration `signoff/abg_tile.toml` is kept and was not run for this
+the frozen design's own configuration `signoff/abg_tile.toml` (at the tag) was not run for this
 release. route_r13 (one `make signoff` into a build folder that started empty) and the release
 run are in `runs/release_1_3.rst`, the ECO's first run in `runs/v1eco_r1.rst`.
 
@@ -198,13 +235,15 @@ is the project's sign-off. `build/` holds every result and can be deleted.
 |---|---|
 | `make ci` | the test command: model checks, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the bump-file check, the view read-back cases and the V1 corner case |
 | `make model`, `make unit`, `make bench` | the reference model's checks, the unit benches, the top-level testbench |
-| `make place`, `make route`, `make eco`, `make final`, `make gds` | the frozen design's flow to placement, routing, the timing ECO stage, the final database and its GDS |
-| `make v1-eco`, `make views` | the V1 ECO on the frozen final database, and the hand-off views of the ECO (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode); `make frozen-views` writes the frozen design's |
-| `make v1-pairs`, `make v1-pairs-frozen`, `make wire-changes`, `make v1-corner-cases` | the V1 pairs under 23 nm on the ECO's or the frozen final database, every net whose wire the ECO changed, and the V1 corner case with each stack (it must fail with the kit's rule) |
+| `make place`, `make route`, `make eco`, `make final`, `make gds` | the compact outline's flow to placement, routing, the timing ECO stage, the final database and its GDS |
+| `make views` | the hand-off views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) |
+| `make v1-pairs`, `make v1-corner-cases` | the V1 pairs under 23 nm on the final database, and the V1 corner case with each stack (it must fail with the kit's rule) |
 | `make views-check`, `make views-check-cases` | every hand-off view read back by the tool that consumes it (OpenROAD, OpenSTA, KLayout); each read-back on its good and bad inputs in `tests/cases/views` |
-| `make signoff` | rebuilds the frozen design and the ECO and runs `signoff run signoff/abg_tile_v1eco.toml`, the own checks, the V1 pair check and the wire comparison on the ECO's views |
+| `make signoff` | builds the compact outline and runs `signoff run signoff/abg_tile_compact.toml`, the own checks and the V1 pair check on its views |
+| `make bumps` | the bump feed points of `signoff/abg_tile_compact.bumps.toml`, generated from the grid database |
 | `make clock-report`, `make clock-path`, `make clock-report-cases` | the insertion delay from the `clk` pin and the skew of `clk` at SS (limits 350 and 80 ps), the latest branch stage by stage, and the report on a bad constraint file, which must fail |
 | `make clock-net-table`, `make clock-net-table-cases` | every trunk and tree net as placed against as routed (length by layer, cuts, extracted R and C), flagged where it leaves M6 and M7 or runs long, and its cases |
 | `make ir-estimate` | the static IR drop of one supply net (`IR_ESTIMATE_NET`) on the clock tree database, fed at the M7 pins, to compare clock trees before routing; no limit is applied (`runs/ir_r1.rst`) |
+| `make clock-skew` | the clock arrivals of `clk` on the final database and SPEF at one corner: mean arrival, spreads of late and early arrivals, and OpenSTA's `report_clock_skew`; no limit is applied |
 
 `.ci/run` installs what is missing and runs `make ci`.
