@@ -56,14 +56,17 @@ which fixes the outline and holds the die to at most 54,000 um2. The plan is `do
 | cells at synthesis | 133,653 | 83,883 | synth_r2, synth_r10 |
 | standard-cell area at synthesis | 15,607 um2 | 10,533 um2 | synth_r2, synth_r10 |
 | die | 294.192 x 209.520 um, 61,639 um2 | 267.840 x 190.080 um, 50,911 um2 (target at most 54,000) | synth_r10 |
-| placed timing at SS after repair | -195.9 ps before repair at place_r2 | -7.4 ps (TNS -69.4 ps) | place_r7 |
+| placed timing at SS after repair | 0.0 ps (place_r4) | -7.4 ps (TNS -69.4 ps) | place_r7 |
 | grid track share | M6 39.7%, M7 39.7% | M6 39.7%, M7 39.8% | place_r7 |
-| clock tree, placement parasitics | 373.3 ps from the pin, skew 44.9 ps | 346.7 ps, skew 46.3 ps | place_r7 |
+| clock tree, placement parasitics | 373.3 ps from the pin, skew 44.9 ps (route_r13's tree stage) | 346.7 ps, skew 46.3 ps | place_r7 |
 | SLVT share | 34.0% (routed) | 2.0% (clock-tree database) | place_r7 |
 | static IR estimate at the clock-tree database | 2.89% VDD (ir_r1, release 1.1) | 2.88% VDD, 2.23% VSS at 133 mW | place_r7 |
 
-The compact figures come from the flow of commit af5bf84, in the build of place_r7. Routing, sign-off and the release run have not run on the compact outline.
-CI runs its flow through placement.
+The compact figures come from the flow of commit af5bf84, in the build of place_r7. Hold
+repair, routing, sign-off and the release run have not run on the compact outline, and CI runs
+its flow through placement. The review of its plan left the drop with the bumps (0.78 mV of
+margin on VDD in the estimate), the register file's drop, the power, hold at FF and the routed
+insertion delay to the first full run (design review DR-61 to DR-68).
 
 Targets and results
 -------------------
