@@ -603,9 +603,9 @@ farthest leaf, hold at FF), after place_r7 and before the first full run.
      - The south band under the macros keeps 75% of its height for the same buses, and the plan
        gave neither its cell area nor a congestion figure.
      - medium
-     - The placement stage's congestion estimate on place_r7 wrote no overflow report. The
-       band's share of cells is to be read with the global route.
-     - the global-route stage of the first full run (open)
+     - The placement stage's congestion estimate on place_r7 wrote no overflow report, and the
+       global route of grt_r20 has no overflow.
+     - grt_r20 (``runs/grt_r20.rst``); detailed routing is open
    * - DR-62
      - The drop estimate feeds each rail at its M7 pins, so the bumps can only add to 18.12 mV
        against 18.9 mV on VDD, and the spreading from a bump over two tie sets may reach 11 mV.
@@ -652,9 +652,9 @@ farthest leaf, hold at FF), after place_r7 and before the first full run.
      - Hold at FF was given without a figure, while shorter wires may need more hold buffers in
        the crowded south band.
      - medium
-     - Hold slack, buffer count and area after the repair stage are to be recorded, split into
-       scan links and functional paths.
-     - the repair stage and sign-off's hold check of the first full run (open)
+     - The repair stage of grt_r20 inserted 3,242 hold buffers (5,546 in release 1.3's build) and
+       the global route ends at +15.0 ps of hold. Hold on the routed extraction is open.
+     - grt_r20 (``runs/grt_r20.rst``); sign-off's hold check of the first full run (open)
    * - DR-68
      - The scale multiplier lost release 1.3's 4 um band, which release 1.3 needed to keep its
        cells under 18.9 mV.

@@ -61,12 +61,13 @@ which fixes the outline and holds the die to at most 54,000 um2. The plan is `do
 | clock tree, placement parasitics | 373.3 ps from the pin, skew 44.9 ps (route_r13's tree stage) | 346.7 ps, skew 46.3 ps | place_r7 |
 | SLVT share | 34.0% (routed) | 2.0% (clock-tree database) | place_r7 |
 | static IR estimate at the clock-tree database | 2.89% VDD (ir_r1, release 1.1) | 2.88% VDD, 2.23% VSS at 133 mW | place_r7 |
+| global route | no overflow, setup +20.1 ps after three repair rounds (grt_r19) | no overflow, setup +17.7 ps, hold +15.0 ps after one round; clock 316.1 ps from the pin, skew 46.6 ps | grt_r20 |
 
-The compact figures come from the flow of commit af5bf84, in the build of place_r7. Hold
-repair, routing, sign-off and the release run have not run on the compact outline, and CI runs
+The compact figures come from the flow of commit af5bf84, in the build of place_r7 and grt_r20.
+Detailed routing, sign-off and the release run have not run on the compact outline, and CI runs
 its flow through placement. The review of its plan left the drop with the bumps (0.78 mV of
 margin on VDD in the estimate), the register file's drop, the power, hold at FF and the routed
-insertion delay to the first full run (design review DR-61 to DR-68).
+insertion delay to the first full run (design review DR-62 to DR-68).
 
 Targets and results
 -------------------
