@@ -197,16 +197,26 @@ grid of 30 by 21 windows by the box of its vias.
      - 3
      - 493
      - pass
+   * - seed 14
+     - 126
+     - 3
+     - 496
+     - pass
+   * - seed 23
+     - 126
+     - 3
+     - 499
+     - pass
 
-The seventeen draws covered 493 of the 630 windows and found no marker outside the stock classes.
+The nineteen draws covered 499 of the 630 windows and found no marker outside the stock classes.
 Each seed run took 1,111 to 1,705 s at 3 threads, two at a time.
 
 To choose further seeds, seeds 5 to 29 were started and stopped once sign-off had clipped their
 windows, before its deck ran; no result of theirs is counted. The draw of a seed is the same on
-every run: the windows of seeds 7, 8, 9, 10, 15, 16, 17, 18, 20, 21, 24 and 25 in their full runs equal
-those clipped when they were first started. These twelve seeds were then run in full, in the
-order of the new windows they add. Seeds 14, 23, 27, 22, 5, 12 and 28 would add the last 14
-windows that the 30 draws reach and were not run in full. The default draw and seeds 1 to 29 together take only 507 windows.
+every run: the windows of seeds 7, 8, 9, 10, 14, 15, 16, 17, 18, 20, 21, 23, 24 and 25 in their full runs
+equal those clipped when they were first started. These fourteen seeds were then run in full, in
+the order of the new windows they add. Seeds 27, 22, 5, 12 and 28 would add the last 8 windows
+that the 30 draws reach and were not run in full. The default draw and seeds 1 to 29 together take only 507 windows.
 The other 123 windows are in none of these 30 draws, where a uniform draw of 126 windows would
 miss about one. 89 of them lie more than half over a macro, and most of the rest lie along the
 south edge and in the north-east corner, but 66 windows more than half over a macro are drawn.
@@ -225,7 +235,7 @@ net runs over 1.3 times its planned length on either database (at most 1.24 time
 What was not checked
 --------------------
 
-137 of the 630 windows were not drawn by sign-off's drc, 123 of them in none of 30 draws. The pair script holds every V1 pair to 23 nm whatever its end caps and was compared with
+131 of the 630 windows were not drawn by sign-off's drc, 123 of them in none of 30 draws. The pair script holds every V1 pair to 23 nm whatever its end caps and was compared with
 the deck at two places (design review DR-56, DR-57). The frozen design's own configuration
 ``signoff/abg_tile.toml`` was not run in this release. The SRAM timing views are typical only, so
 the macro paths and the macro power are estimates.

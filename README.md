@@ -88,7 +88,7 @@ with 5% OCV and the SDC's uncertainty.
 | equivalence | final netlist equals synthesis and RTL | PASS | signoff_r8 |
 | frozen design | the ECO adds, removes, resizes or moves no cell, and keeps ports, pins, outline, base layers and clock tree | PASS, 0 cells added, removed, resized or moved; 22 nets rerouted by sign-off's count | signoff_r8 |
 | routing check | no marker, open or short, with V1's corner rule in the technology LEF | PASS, 0 rule violations | signoff_r8 |
-| DRC | no class beyond a stock block's | PASS on the default draw of 126 windows, and on sixteen further draws: 493 of 630 windows in all, 123 in none of 30 draws | signoff_r8, drc_r3, drc_r4 |
+| DRC | no class beyond a stock block's | PASS on the default draw of 126 windows, and on eighteen further draws: 499 of 630 windows in all, 123 in none of 30 draws | signoff_r8, drc_r3, drc_r4 |
 | V1 corner pairs | none under 23 nm on the whole die | 0 (20 on release 1.2's routed design) | route_r13 (`make v1-pairs`) |
 | LVS | every pin on its net | PASS, no short | signoff_r8 |
 | static IR drop | at most 3% per rail | VDD 2.58% (16.3 mV), VSS 2.55% (16.1 mV) | signoff_r8 |
@@ -141,7 +141,7 @@ Known weaknesses:
   the whole die, and sign-off's routing check, with the rule in the technology LEF, finds no
   violation. The pair script holds every pair to 23 nm whatever the M2 end caps, so V1.S.3 and
   V1.S.4 are not judged by it, and it was compared with the deck at two places only (design
-  review DR-56, DR-57). Sign-off's drc ran on seventeen draws of the ECO's GDS, which covered 493 of
+  review DR-56, DR-57). Sign-off's drc ran on nineteen draws of the ECO's GDS, which covered 499 of
   the 630 windows with no marker outside the stock classes (`runs/release_1_3.rst`). 123 windows
   are in none of the 30 draws that seeds 0 to 29 give, so further seeds do not reach them as far
   as those draws show; how sign-off chooses its windows is not in its help.
