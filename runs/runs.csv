@@ -113,3 +113,4 @@ place_r6,synth_r10,resize,-4.1,-25.4,,,,12113,,trial with every buffer removed a
 place_r7,synth_r10,resize,-7.4,-69.4,,,,12128,88171,compact outline with the committed flow; grid M6 39.7% M7 39.8%; clock tree 346.7 ps from the pin skew 46.3 ps (placement parasitics); SLVT 2.0%; IR estimate VDD 2.88% VSS 2.23% at 133 mW
 drc_r4,synth_r2,drc draws,,,,,0,,,sign-off drc on route_r13 GDS: seeds 18 9 17 16 21 20 25 24 10 7 15 8 14 23 pass with no marker outside the stock classes; 499 of 630 windows drawn in all; 123 windows in none of the draws of seeds 0 to 29
 grt_r20,synth_r10,global route,17.7,0.0,15.0,0,,13098,95765,compact outline; no overflow; one repair round; 3242 hold buffers at the repair stage; clock 316.1 ps from the pin skew 46.6 ps on global-route parasitics; SLVT 4.2%
+route_r14,synth_r10,detailed route,,,,0,0,13098,95765,compact outline; 0 markers 0 antenna violations; wire 484941 um; 2123 s; 0 V1 pairs under 23 nm without an ECO

@@ -62,9 +62,10 @@ which fixes the outline and holds the die to at most 54,000 um2. The plan is `do
 | SLVT share | 34.0% (routed) | 2.0% (clock-tree database) | place_r7 |
 | static IR estimate at the clock-tree database | 2.89% VDD (ir_r1, release 1.1) | 2.88% VDD, 2.23% VSS at 133 mW | place_r7 |
 | global route | no overflow, setup +20.1 ps after three repair rounds (grt_r19) | no overflow, setup +17.7 ps, hold +15.0 ps after one round; clock 316.1 ps from the pin, skew 46.6 ps | grt_r20 |
+| detailed route | 0 markers, 783,452 um of wire (route_r13) | 0 markers, 0 antenna violations, 484,941 um of wire, no V1 pair under 23 nm without an ECO | route_r14 |
 
-The compact figures come from the flow of commit af5bf84, in the build of place_r7 and grt_r20.
-Detailed routing, sign-off and the release run have not run on the compact outline, and CI runs
+The compact figures come from the flow of commit af5bf84, in the build of place_r7, grt_r20 and
+route_r14. The timing ECO, fill, the final stage, sign-off and the release run have not run on the compact outline, and CI runs
 its flow through placement. The review of its plan left the drop with the bumps (0.78 mV of
 margin on VDD in the estimate), the register file's drop, the power, hold at FF and the routed
 insertion delay to the first full run (design review DR-62 to DR-68).
