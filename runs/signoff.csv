@@ -16,6 +16,23 @@ abg_tile,setup_slack_ns,0.010313
 abg_tile,synth_cells,133653
 abg_tile,timed_endpoints,44386
 abg_tile,wire_length_um,783448
+abg_tile_compact,bench_ds_latency_cycles,8
+abg_tile_compact,bench_lanes,16
+abg_tile_compact,bench_pass_cycles,8192
+abg_tile_compact,cell_area_um2,12925.2
+abg_tile_compact,core_area_um2,48951.5
+abg_tile_compact,die_area_um2,50911
+abg_tile_compact,excepted_endpoints,272
+abg_tile_compact,exceptions,18
+abg_tile_compact,hold_slack_ns,0.005675
+abg_tile_compact,max_delays_ns,16.111
+abg_tile_compact,pass_throughput,1
+abg_tile_compact,period_ns,1.111
+abg_tile_compact,power_mw,135.132
+abg_tile_compact,setup_slack_ns,0.036987
+abg_tile_compact,synth_cells,83883
+abg_tile_compact,timed_endpoints,43612
+abg_tile_compact,wire_length_um,484944
 abg_tile_v1eco,bench_ds_latency_cycles,8
 abg_tile_v1eco,bench_lanes,16
 abg_tile_v1eco,bench_pass_cycles,8192
