@@ -253,3 +253,12 @@ about 296 ps, but the limit is judged on routed parasitics only, since the ratio
 clock nets being routed first (design review DR-66). Hold at FF is repaired on the shorter wires with the same margins. Shorter wires
 give less delay between neighbouring registers, so hold buffers may rise where release 1.3
 relied on wire delay.
+
+Outcome
+-------
+
+The first full runs are recorded in ``runs/release_1_4.rst``: route_r15 and the release build
+route_r16 routed with 0 markers and read 291.4 ps of insertion delay from the pin and 42.2 ps of
+skew at SS on the final SPEF, against the 296 ps projected above. Sign-off's IR solver with the
+bumps read VDD 2.79% at the register file and VSS 2.33% (design review DR-62, DR-64), and the
+power on the sustained workload is 135.1 mW against the estimate of 133 mW (DR-63).

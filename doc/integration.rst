@@ -4,33 +4,60 @@ abg_tile integration notes
 abg_tile is a flat hard block in ASAP7 on a seven-layer stack (M1 to M7), with 23 SRAM macros
 inside. The chip places one tile beside each matrix engine. The tile's dP and dS ports face the
 engine on the north edge, the load port is on the west edge, the drain on the east edge and the
-register port on the south edge. The die is 294.192 x 209.520 um (1.4:1), fixed at RTL freeze
-(abg_tile specification, Derived sizes). The ports and registers are specified in the interface
+register port on the south edge. The ports and registers are specified in the interface
 specification (abg_tile interface).
 
-These notes describe release 1.3, which builds from its tag ``v1.3``: release 1.2's routed
-design (the flow of commit 504f58e) with a metal-only ECO that gives V1 the deck's corner rule.
-The main line builds a derivative with a compact outline (267.840 x 190.080 um), which is not
-signed off yet; its views and pin places will be given here beside release 1.3's at its release. One ``make signoff`` into a build folder
-that started empty (route_r13) rebuilt release 1.2's final database byte for byte, applied the
-ECO, and was judged by sign-off on the ECO's configuration, which gave SIGNOFF PASS (signoff_r8),
-and by ``signoff run --release`` on the same views (``runs/release_1_3.rst``). Function,
-equivalence, the frozen check (no cell added, removed, resized or moved), LVS, DRC (no class
-beyond a stock block's), the routing check with V1's corner rule (no marker, open or short), the
-clock and electrical checks, static IR drop and timing in both modes at SS, TT and FF all pass in
-signoff_r8: VDD drops 2.58% and VSS 2.55% (limit 3%), the worst setup slack is +10.5 ps (SS) and
-the worst hold slack +5.3 ps (FF). No V1 pair under 23 nm is left on the whole die. The project's
-own checks on route_r13 pass, among them the clock insertion delay of ``clk`` (319.1 ps at SS
-from the pin, limit 350 ps, see Clocks), the SLVT share (34.0%, limit 35%) and the grid track
-share (M6 39.7%, M7 39.7%, limit 40%), and ``signoff/pending`` is empty. The ECO changed the
-wires of 21 nets and no cell, so every figure below that release 1.2 measured before routing
-(pins, grid, macros) is unchanged.
+These notes describe release 1.4, the compact outline, and give release 1.3's figures beside it
+where they differ, so that the chip can choose. Both have the same RTL, ports, function, clocks,
+modes, register map, pin layers and edges, and bump lattice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - release 1.4 (compact outline)
+     - release 1.3
+   * - builds from
+     - the main line (route_r16, commit 413bb91)
+     - the tag ``v1.3`` (route_r13)
+   * - die
+     - 267.840 x 190.080 um (1.409:1), 50,911 um2
+     - 294.192 x 209.520 um (1.404:1), 61,639 um2
+   * - cells placed, cell area
+     - 95,768, 12,925 um2
+     - 142,703, 17,711 um2
+   * - sign-off
+     - SIGNOFF PASS (signoff_r10) and ``--release`` PASS (``runs/release_1_4.rst``)
+     - SIGNOFF PASS (signoff_r8) and ``--release`` PASS (``runs/release_1_3.rst``)
+   * - setup, hold
+     - +37.0 ps (SS), +5.7 ps (FF)
+     - +10.5 ps, +5.3 ps
+   * - static IR drop VDD, VSS (limit 3%)
+     - 2.79% (17.6 mV), 2.33% (14.7 mV)
+     - 2.58% (16.3 mV), 2.55% (16.1 mV)
+   * - power, sustained workload
+     - 135.1 mW
+     - 148.1 mW
+   * - clock insertion from the pin, skew (SS)
+     - 291.4 ps, 42.2 ps
+     - 319.1 ps, 45.0 ps
+   * - V1 pairs under 23 nm
+     - 0, routed with V1's corner rule from the start
+     - 0, after a metal-only ECO of release 1.2's design
+
+Release 1.4 was built by one ``make signoff`` from a clean checkout into an empty build folder
+(route_r16) and judged on ``signoff/abg_tile_compact.toml``, which gave SIGNOFF PASS (signoff_r10)
+with every project check passing; ``signoff run --release`` on the same views passed too. Release
+1.3 is release 1.2's routed design with a metal-only ECO that gives V1 the deck's corner rule, and
+its figures below are those of route_r13 and signoff_r8. ``signoff/pending`` is empty in both.
 
 Views
 -----
 
-``make views`` runs the flow through the final stage and the V1 ECO where needed and writes every
-hand-off view into ``build/flow/results/asap7/abg_tile/v1eco``. The GDS, the netlist and the SPEF are build
+``make views`` runs the flow through the final stage and writes every hand-off view into
+``build/flow/results/asap7/abg_tile/base``. Release 1.3's views come from its tag, where they lie in
+``build/flow/results/asap7/abg_tile/v1eco``. The GDS, the netlist and the SPEF are build
 products and are never committed.
 
 .. list-table::
@@ -108,10 +135,11 @@ command line (``VIEWS_DIR``, or each check's own variables in ``mk/views.mk``).
        ``func``, typical with ``func`` and fast with ``shift``, so each SPEF and each SDC is read
        once
 
-On the views of the ECO (v1eco_r1, whose database is route_r13's byte for byte), with the SPEF
-and SDC files that ``make views`` writes from them, every read-back passes (``make signoff`` of
-that run). The abstract has 490 signal pins and 162 M7 supply straps, and each model times 487
-data pins. The netlist has 142,726 instances, and 30 drivers without a load have no parasitics.
+On release 1.4's views (route_r16), every read-back passes (``make signoff`` of that run). The
+abstract has 490 signal pins and 148 M7 supply straps, and each model times 487 data pins. The
+netlist has 95,791 instances, and 175 drivers without a load have no parasitics. On release 1.3's
+views (v1eco_r1) the abstract had 162 M7 supply straps and the netlist 142,726 instances, with 30
+drivers without a load.
 
 ``make views-check-cases`` runs each read-back on a small good input, which must pass, and on a
 bad one, which must fail with its own message: a LEF without one pin, a Liberty with a group left
@@ -124,50 +152,63 @@ Pins
 Each pin is 0.024 um wide and reaches 0.2 um in from the die edge, centred on a routing track of
 its layer (M4 rows and M5 columns at 0.012 um plus a multiple of 0.048 um). The pins of a group
 are spread evenly over their span in the dictionary order of their names, from south to north on
-the west and east edges and from west to east on the north and south edges. The span below is
-measured between pin centres in the abstract of signoff_r2. The floorplan, macro and pin
-scripts are the same in releases 1.2 and 1.3.
+the west and east edges and from west to east on the north and south edges. The spans below are
+measured between pin centres in the abstracts of route_r16 (release 1.4) and signoff_r2 (release
+1.3, whose floorplan, macro and pin scripts are release 1.2's). The pin scripts place each group
+from the macros and the core's corners that they find, so the groups keep their edges and order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 10 8 46
+   :widths: 26 8 8 29 29
 
    * - pins
      - edge
      - layer
-     - span (um from the south-west corner)
+     - release 1.4 span (um from the south-west corner)
+     - release 1.3 span
    * - ``clk``
      - west
      - M4
      - y = 1.020
-   * - ``ld_*``
+     - y = 1.020
+   * - ``ld_*`` (132)
      - west
      - M4
-     - y = 3.276 to 78.732, up to 1 um below the lowest cluster macro
-   * - ``dp_*``
+     - y = 3.228 to 59.340, below the lowest cluster macro
+     - y = 3.276 to 78.732
+   * - ``dp_*`` (66)
      - north
      - M5
+     - x = 119.388 to 162.300
      - x = 119.484 to 175.404
-   * - ``ds_*``
+   * - ``ds_*`` (66)
      - north
      - M5
+     - x = 162.972 to 205.932
      - x = 176.268 to 232.140
-   * - ``db_*``
+   * - ``db_*`` (130)
      - east
      - M4
-     - y = 3.276 to 78.732, up to 1 um below the lowest bank
+     - y = 3.228 to 59.340, below the lowest bank
+     - y = 3.276 to 78.732
    * - ``rst_n``
      - south
      - M5
+     - x = 62.364
      - x = 62.508
-   * - ``scan_*``
+   * - ``scan_*`` (17)
      - south
      - M5
+     - x = 63.900 to 88.236
      - x = 64.284 to 93.084
-   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+   * - ``reg_rst_n``, ``reg_clk``, ``reg_*`` (77)
      - south
      - M5
-     - x = 94.908 to 231.708, the register port at the east end beside the LSE/D register file
+     - x = 89.772 to 205.500, the register port at the east end beside the LSE/D register file
+     - x = 94.908 to 231.708
+
+The compact outline puts the load and drain pins 0.428 um apart (about 9 M4 tracks of 0.048 um),
+against 0.576 um (12 tracks) in release 1.3.
 
 Clocks
 ------
@@ -179,54 +220,57 @@ enters on the south edge beside the register port, and has a small tree of its o
 mode both clocks run at 10 ns.
 
 The SDC sets ``BUFx4_ASAP7_75t_L`` as the driving cell of every input. On ``clk`` it models the
-last buffer of the chip's clock spine, whose delay (20.6 ps at SS on the final SPEF of route_r13)
-belongs to the chip. The chip balances its
-spine to the tile's ``clk`` pin, and the tile's insertion delay counts from that pin: each clock
-pin's late arrival with the SDC's derates, less the late arrival at the ``clk`` port (``make
-clock-report``), which prints the figure from the input of the modelled driver as well. At SS
-on the final SPEF of route_r13 the insertion delay, at a register of the reducer, is 319.1 ps from
-the ``clk`` pin and 339.7 ps from the input of the modelled driver, with 45.0 ps of skew. The
-specification's limits of 350 ps and 80 ps apply at SS. Release 1.2 read the same insertion
-delay with 45.2 ps of skew (route_r12), and release 1.1 387.6 ps from the pin (408.2 ps from the
-driver's input) with 76.3 ps of skew (route_r7).
+last buffer of the chip's clock spine, whose delay (20.6 ps at SS on the final SPEF of route_r16
+and of route_r13) belongs to the chip. The chip balances its spine to the tile's ``clk`` pin, and
+the tile's insertion delay counts from that pin: each clock pin's late arrival with the SDC's
+derates, less the late arrival at the ``clk`` port (``make clock-report``), which prints the figure
+from the input of the modelled driver as well. The specification's limits of 350 ps and 80 ps
+apply at SS. Release 1.2 read release 1.3's insertion delay with 45.2 ps of skew (route_r12), and
+release 1.1 387.6 ps from the pin with 76.3 ps of skew (route_r7).
 
-The table gives release 1.3's figures, measured by ``make clock-report CLOCK_REPORT_CORNER=SS``
-(then TT and FF) on the ECO's final database with its final SPEF (v1eco_r1, the same database as
-route_r13's).
+The table gives the figures of ``make clock-report CLOCK_REPORT_CORNER=SS`` (then TT and FF) on
+each release's final database with its final SPEF: route_r16 for release 1.4, and the ECO's
+database v1eco_r1 (route_r13's) for release 1.3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 30 30 15 15
 
    * - corner
-     - latest clock pin, from the pin (from the driver's input)
-     - earliest clock pin, from the pin
-     - skew
+     - latest clock pin from the pin (from the driver's input), release 1.4
+     - release 1.3
+     - earliest pin from the pin, skew, release 1.4
+     - release 1.3
    * - SS
+     - 291.4 ps (312.0 ps), ``g_lane[0].lane_group/k_word[0][92]``
      - 319.1 ps (339.7 ps), ``reducer/in_ds[47]``
-     - 274.1 ps
-     - 45.0 ps
+     - 249.2 ps, 42.2 ps
+     - 274.1 ps, 45.0 ps
    * - TT
+     - 243.6 ps (257.7 ps), the same pin
      - 269.3 ps (283.4 ps), the same pin
-     - 229.9 ps
-     - 39.4 ps
+     - 205.4 ps, 38.2 ps
+     - 229.9 ps, 39.4 ps
    * - FF
+     - 221.6 ps (232.1 ps), the same pin
      - 245.9 ps (256.3 ps), the same pin
-     - 208.5 ps
-     - 37.4 ps
+     - 183.9 ps, 37.7 ps
+     - 208.5 ps, 37.4 ps
 
 The port budgets count from the mean clock arrival at the block's registers, not from the pin.
 The chip's clock spine must therefore deliver ``clk`` to the tile's pin earlier than to the
-partner registers of the engine, the load sender and the drain receiver, by that mean arrival
-counted from the pin. Sign-off gives the mean arrival as 292.2 ps at SS, 242.0 ps at TT and
-217.5 ps at FF (signoff_r8, both modes), and that of ``reg_clk`` at its registers as 202.9, 146.8
-and 116.3 ps at the same corners (signoff_r8). Its records do not say whether these count from
-the pin or from the input of the modelled driver; in the second
-case the advance at the pin is smaller by the driver's delay. The timing models are written
-without the SDC's driving cells and count their arcs from the clock pins, so they include the
-tree and not the spine's last buffer. Read with the block's own SDC and a clock that reaches
-the pin without that advance, the slow model of the ECO (v1eco_r1) gives a setup slack of -205.4 ps
-and a hold slack of -166.6 ps at its ports (the Liberty read-back of ``make views-check``).
+partner registers of the engine, the load sender and the drain receiver, by that mean arrival.
+Sign-off gives the mean arrival of ``clk`` as 271.4 ps at SS, 222.6 ps at TT and 198.6 ps at FF
+(signoff_r10, both modes; release 1.3: 292.2, 242.0 and 217.5 ps, signoff_r8), and that of
+``reg_clk`` at its registers as 153.7, 112.2 and 89.0 ps (release 1.3: 202.9, 146.8 and 116.3
+ps). ``make clock-skew`` reproduces the figures of ``clk`` (271.425 ps at SS on route_r16) as the
+mean of the early and the late arrival over the register clock pins, with the SDC's derates and
+its driving cell on the clock port, so they count from the input of the modelled driver; the advance at the pin is smaller by the
+driver's delay (20.6 ps at SS). The timing models are written without the SDC's driving cells
+and count their arcs from the clock pins, so they include the tree and not the spine's last
+buffer. Read with the block's own SDC and a clock that reaches the pin without that advance, the
+slow model of release 1.4 gives a setup slack of -66.1 ps and a hold slack of -178.8 ps at its
+ports (release 1.3: -205.4 and -166.6 ps; the Liberty read-back of ``make views-check``).
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +342,10 @@ Power
 The chip feeds the block from package bumps on M7 on a 40 um checkerboard centred on
 (20 + 40i, 20 + 40j) um from the die origin, VDD where i + j is even and VSS where it is odd. Each
 bump lands on a 15 um square that holds an M7 strap of its net. The die holds 18 VDD and 17 VSS
-bumps, and ``make bumps`` writes them as the feed points of the IR analysis
-(``signoff/abg_tile.bumps.toml`` at the tag ``v1.3``).
+bumps in both releases: the last column (x = 260 um) and row (y = 180 um) of the lattice still lie
+inside the compact die. ``make bumps`` writes them as the feed points of the IR analysis
+(``signoff/abg_tile_compact.bumps.toml``; release 1.3's is ``signoff/abg_tile.bumps.toml`` at the
+tag ``v1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -354,26 +400,33 @@ bumps, and ``make bumps`` writes them as the feed points of the IR analysis
      - VSS
      - VDD
 
-The block draws 148.1 mW with the sustained workload's activity (signoff_r8), 235 mA a rail
-at 0.63 V, or about 13 mA a VDD bump and 14 mA a VSS bump on average. The macros took 101.5 mW
-of signoff_r3's current map (Physical design, Derivation), and their power rests partly on the
-specification's stated figure per macro, so the current is an estimate.
+Release 1.4 draws 135.1 mW with the sustained workload's activity at SS (signoff_r10), 214 mA a
+rail at 0.63 V, or about 12 mA a VDD bump and 13 mA a VSS bump on average; release 1.3 draws
+148.1 mW (signoff_r8). Of the 135.1 mW, the macros take 101.5 mW (as in release 1.3), the clock
+network 9.2 mW (9.7), the rest of the logic 24.5 mW (36.9), and leakage, inside those groups,
+4.5 mW (6.8). Macro power rests partly on the specification's stated figure per macro, so the
+current is an estimate.
 
 The block's limit on static IR drop is 3% of 0.63 V (18.9 mV) on each rail, measured from the
 bumps as ideal sources. In a hierarchy the drops of the levels add, so the drop above the bumps
 (package and bumps) and the block's own drop together must stay within the chip's budget for a
-cell. The drop signed off on route_r13 (signoff_r8) meets the block's limit: 2.58% (16.3 mV) on
-VDD, at a Q macro of lane group 3, and 2.55% (16.1 mV) on VSS, at a K macro of lane group 1. The chip's budget may take the block's own drop at these figures, or at the 18.9 mV
-limit on each rail where the block's margin is not to be relied on.
+cell. Release 1.4 (signoff_r10) drops 2.79% (17.6 mV) on VDD, at the LSE/D register file, and
+2.33% (14.7 mV) on VSS, at a Q macro of lane group 2. Release 1.3 (signoff_r8) drops 2.58% (16.3
+mV) on VDD, at a Q macro of lane group 3, and 2.55% (16.1 mV) on VSS, at a K macro of lane group 1.
+The compact die leaves the register file about 14 um from the landing square of its nearest VDD
+bump, where release 1.3's lay inside one. The chip's budget may take the block's own drop at
+these figures, or at the 18.9 mV limit on each rail where the block's margin is not to be relied
+on.
 
 Routing over the block
 ----------------------
 
 The block's grid has M1 follow-pin rails, M7 straps 0.544 um wide with VDD and VSS alternating
 at a pitch of 2 to 5 um a net, and up to three sets of M6 tie straps 0.288 um wide, each
-alternating every 2.43 um, which also run over the SRAMs. It takes 39.7% of the M6 and 39.7% of
-the M7 track length inside the core, the M6 pads of the via stacks counted, against the
-specification's 40% (route_r13, ``make grid-share``). The other tracks carry the block's own
+alternating every 2.43 um, which also run over the SRAMs. In release 1.4 it takes 39.7% of the M6
+and 39.8% of the M7 track length inside the core, the M6 pads of the via stacks counted, against
+the specification's 40% (route_r16, ``make grid-share``; release 1.3: 39.7% and 39.7%, route_r13).
+The compact outline's grid script places its M7 bands and M6 tie sets from the macros it finds. The other tracks carry the block's own
 signals.
 
 The abstract obstructs M1 to M7 over the whole block, so the chip routes no wire across a tile.
@@ -388,7 +441,7 @@ Liberty view, used at every corner. The SDC derates their arcs late by 50% and e
 (abg_tile specification, SRAM derate). Every figure that rests on a macro arc or on a macro's pin
 capacitance is an estimate: the slack of paths to and from the macros, and the clock arrival at
 the macro clock pins. The latest pin of the insertion table above is a register's, not a
-macro's (route_r13). Sign-off counts each macro's power as the specification's figure for the
+macro's, in both releases. Sign-off counts each macro's power as the specification's figure for the
 macro added to the macro's Liberty power at the workload's activity (Physical design,
 Derivation). Every port is registered at the pin, so the timing models' port arcs cross no
 macro.
@@ -401,12 +454,18 @@ and each port group faces its partner: the engine to the north, the load sender 
 drain receiver to the east and the register network and the spine to the south. Every edge
 carries pins and the chip routes no wire across a tile, so tiles do not abut each other, and each
 edge needs room for the chip's routes to its pins. On the west and east edges the pins lie
-between y = 3.3 and 78.7 um and the rest of the edge is free.
+between y = 3.2 and 59.3 um in release 1.4 (3.3 and 78.7 um in release 1.3) and the rest of the
+edge is free.
 
 The bumps are fixed by the block's grid, so a tile's origin must sit on the chip's 40 um bump
-lattice with VDD on its even sites. A shift by one bump pitch swaps VDD and VSS, so tiles in a row
-stand a multiple of 80 um apart. The closest east-west pitch is 320 um, which leaves a channel of
-25.808 um between neighbouring tiles for the load and drain routes.
+lattice with VDD on its even sites. A shift by one bump pitch in one direction swaps VDD and VSS,
+so tiles in a row stand a multiple of 80 um apart, unless neighbours are also shifted by 40 um in
+the other direction. In a plain row both releases take an east-west pitch of 320 um, which leaves
+a channel of 52.160 um between compact tiles (25.808 um in release 1.3), and a north-south pitch of
+240 um (gaps of 49.920 and 30.480 um). Only the compact tile fits a pitch of 280 um east-west, with
+neighbours 40 um apart north-south (a channel of 12.160 um), or of 200 um north-south, with rows
+40 um apart east-west (a gap of 9.920 um). Whether those channels hold the load, drain and
+register routes is the chip's to judge; no such placement was routed.
 
 Seven-layer stack
 -----------------
@@ -418,10 +477,9 @@ any folder::
     python3 flow/make_stack.py --out DIR [--kit KIT]
 
 ``KIT`` defaults to ``$FLOW_HOME/platforms/asap7``. The script deletes ``DIR/asap7`` if it exists
-and writes an ORFS platform folder there. A new block takes the folder as written by default,
-whose technology LEF gives V1 the deck's corner rule (below). ``--v1-rule kit`` writes release
-1.2's technology LEF instead, which keeps the kit's 18 nm V1 spacing only; this block's frozen
-design is rebuilt from it, and no new block should use it.
+and writes an ORFS platform folder there, whose technology LEF gives V1 the deck's corner rule
+(below). Release 1.4 routes with it from the start. Release 1.3's frozen stages were built with the
+kit's V1 rule, which ``--v1-rule kit`` writes; no new block should use it.
 
 .. list-table::
    :header-rows: 1
@@ -463,11 +521,10 @@ exactly with its own, and ``tests/cases/v1_corner`` shows the difference on a sm
 
 The script fails when the kit is missing or when a generated file still names a removed layer.
 A block uses the stack by setting ``PLATFORM_DIR`` to ``DIR/asap7`` in its ORFS configuration and
-reading ``lef/asap7_tech_7m.lef`` in its own stages. ``make stack-v1`` generates the default
-folder into ``build/stack_v1``, and ``make stack`` the frozen design's into ``build/stack``. A
-copy of the script of release 1.3 run outside the checkout, with an empty environment and only
-``--kit`` and ``--out``, wrote the same files as ``make stack-v1`` apart from the two absolute
-paths in ``KLayout/asap7.lyt``.
+reading ``lef/asap7_tech_7m.lef`` in its own stages. ``make stack`` generates the default
+folder into ``build/stack``. A copy of the script of release 1.3 run outside the checkout, with an
+empty environment and only ``--kit`` and ``--out``, wrote the same files as the make target of
+that release apart from the two absolute paths in ``KLayout/asap7.lyt``.
 
 Rebuilding the views
 --------------------
@@ -480,11 +537,12 @@ From a clean checkout, with the tools named in the README installed and ``FLOW_H
     make views-check
     make views-check-cases
 
-``make views`` generates both stacks and runs synthesis, every stage of the frozen design, the V1
-ECO, the GDS, the three timing models, the three SPEF files and the two SDC files of the ECO.
-``make views-check`` reads them back and ``make views-check-cases`` shows each read-back failing on
-its bad input. ``make signoff`` builds the same views and runs the sign-off command and the
-project's own checks on them. Detailed routing takes most of the time and memory (38 minutes at
-15.2 GB in route_r12, the timing ECO round 32 minutes at 20.4 GB, and the V1 ECO 30 minutes at
-21.8 GB in v1eco_r1). route_r13 took 9,936 s for the frozen stages and 7,470 s for the ECO, its views and ``make
-signoff`` on 15 cores at 8 threads, beside other runs.
+``make views`` generates the stack and runs synthesis, every stage of the flow, the GDS, the three
+timing models, the three SPEF files and the two SDC files. ``make views-check`` reads them back and
+``make views-check-cases`` shows each read-back failing on its bad input. ``make signoff`` builds
+the same views and runs the sign-off command and the project's own checks on them. In route_r16,
+on 15 cores at 8 threads beside other runs, the flow took 81 minutes from an empty build folder to
+the views; detailed routing took 1,373 s at 10.7 GB and the timing ECO stage 844 s at 14.4
+GB.
+Release 1.3 builds its views from its tag the same way; route_r13 took 9,936 s for the frozen
+stages and 7,470 s for the ECO, its views and ``make signoff``.

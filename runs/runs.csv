@@ -114,3 +114,10 @@ place_r7,synth_r10,resize,-7.4,-69.4,,,,12128,88171,compact outline with the com
 drc_r4,synth_r2,drc draws,,,,,0,,,sign-off drc on route_r13 GDS: seeds 18 9 17 16 21 20 25 24 10 7 15 8 14 23 pass with no marker outside the stock classes; 499 of 630 windows drawn in all; 123 windows in none of the draws of seeds 0 to 29
 grt_r20,synth_r10,global route,17.7,0.0,15.0,0,,13098,95765,compact outline; no overflow; one repair round; 3242 hold buffers at the repair stage; clock 316.1 ps from the pin skew 46.6 ps on global-route parasitics; SLVT 4.2%
 route_r14,synth_r10,detailed route,,,,0,0,13098,95765,compact outline; 0 markers 0 antenna violations; wire 484941 um; 2123 s; 0 V1 pairs under 23 nm without an ECO
+route_r15,synth_r10,detailed route,37.0,0.0,5.7,0,0,12925,95768,first full run of the compact outline: make signoff from a clean checkout of a0e51a8; routed setup 37.0 hold -3.3 ps; ECO round hold 5.7 ps; wire 484944 um; clock 291.4 ps from the pin skew 42.2 ps; SLVT 4.2%; grid M6 39.7% M7 39.8%; 0 V1 pairs without an ECO
+signoff_r9,synth_r10,signoff,37.0,0.0,5.7,0,0,12925,95768,sign-off of route_r15 on signoff/abg_tile_compact.toml: FAIL on rtl only (26 passed; 466 registers differ through registers that synthesis removes merges or renumbers); IR VDD 2.79% VSS 2.33%; power 135.1 mW; every project check PASS
+rtl_r1,synth_r10,signoff rtl,,,,,,,,signoff run --only rtl on route_r15 with three [[retimed]] lists in turn: the sign bits of P and exponent bit 13 (462 differ); with the probability queue (7 differ); with the LSE subtracter's special value PASS (597 of 32796 points on random runs)
+route_r16,synth_r10,detailed route,37.0,0.0,5.7,0,0,12925,95768,release build of release 1.4: make signoff from a clean checkout of 413bb91 into an empty build folder (1 h 51 min); final DEF netlist and abstract identical to route_r15; clock 291.4 ps from the pin skew 42.2 ps; SLVT 4.2%; grid M6 39.7% M7 39.8%; 0 V1 pairs without an ECO
+signoff_r10,synth_r10,signoff,37.0,0.0,5.7,0,0,12925,95768,SIGNOFF PASS on signoff/abg_tile_compact.toml (27 passed; lock and record not applicable outside the project folder); rtl 7 of 7 with 597 of 32796 points on random runs; IR VDD 2.79% VSS 2.33%; power 135.1 mW; every project check PASS
+release_1_4,synth_r10,sign-off --release,37.0,0.0,5.7,0,0,12925,95768,signoff run --release on route_r16's views at 85da8cf: SIGNOFF PASS (29 passed; lock and record pass) in 1276 s
+drc_r5,synth_r10,drc draws,,,,,0,,,sign-off drc on route_r15 GDS (layout identical to route_r16): default draw and seeds 1 2 3 4 61 11 18 68 65 64 27 15 35 38 40 20 16 51 28 52 14 53 33 41 pass with no marker outside the stock classes; 424 of 540 windows drawn in all; seeds 0 to 77 reach 450

@@ -11,159 +11,99 @@ lanes and 23 SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design's cells by unit (clock buffers in red) and the 23 macros in
-grey.
+The picture shows the routed design of release 1.4 (route_r16): cells by unit, clock buffers in
+red and the 23 macros in grey. Release 1.3's picture is `runs/route_r12.png`.
 
-This design is release 1.3 (see Releases): release 1.2's routed design with a metal-only ECO
-that gives V1 the deck's corner rule. One `make signoff` into a build folder that started empty
-(route_r13, from clean checkouts of commits b63f7d0 and 98a59ab) rebuilt release 1.2's final
-database byte for byte, applied the ECO and gave SIGNOFF PASS on the ECO's configuration
-`signoff/abg_tile_v1eco.toml` (signoff_r8, in the tree at the tag): function, equivalence, the frozen check (no cell
-added, removed, resized or moved), LVS, DRC, the routing check, the clock and electrical checks,
-static IR drop (VDD 2.58%, VSS 2.55%) and timing in both modes at SS, TT and FF (setup +10.5 ps,
-hold +5.3 ps). Every project check passes, the clock insertion delay among them: 319.1 ps from
-the `clk` pin against 350 ps, with 45.0 ps of skew against 80 ps. No V1 pair under 23 nm is left
-on the whole die (20 before the ECO). `signoff run --release` on the same views gave SIGNOFF
-PASS with 30 checks (`runs/release_1_3.rst`), and `signoff/pending` is empty.
+This design is release 1.4 (see Releases), a derivative of release 1.3 with a compact outline. It
+keeps the RTL, ports, function, clocks, modes and limits, and recovers at synthesis the area that
+the function does not need: Brent-Kung carries in place of the Kogge-Stone map that ORFS adds,
+Booth multipliers, constants across module boundaries, and one area mapping in ABC without the
+speed script's restructuring, buffering and sizing (`flow/synth.tcl`, `flow/abc.script`,
+`runs/synth_r3.rst`). Its outline follows from that netlist at the requirements' 1.4:1 and 48%:
+267.840 x 190.080 um, 50,911 um2, 17.4% below release 1.3's 61,639 um2 and under the release's
+target of 54,000 um2. The plan is `doc/compact.rst` and its review DR-58 to DR-70 in
+`doc/design_review.rst`.
 
-The clock is the fifth structure: an H-tree of `BUFx24` whose nodes stand at the mean of their
-leaves, one buffer a branch, copies of the unit clock gates as leaves, and every clock net
-globally routed before the signals, so that the tree crosses the macro columns straight on M6
-(`runs/route_r11.rst`, `runs/route_r12.rst`, Physical design, Clock tree).
-
-The main line now builds a derivative of the same tile with a smaller outline, which is not
-signed off yet (Compact outline, below). Release 1.3 stays the released design and builds from
+One `make signoff` from a clean checkout of commit 413bb91 into an empty build folder
+(route_r16) gave SIGNOFF PASS on `signoff/abg_tile_compact.toml` (signoff_r10): function,
+equivalence, the match with the RTL, LVS, DRC, the routing check with V1's corner rule, the clock
+and electrical checks, static IR drop with the bumps and timing in both modes at SS, TT and FF.
+Every project check passed, and `scripts/v1_pairs.py` finds no V1 pair under 23 nm on the final
+database without any ECO. `signoff run signoff/abg_tile_compact.toml --release` on the same views
+gave SIGNOFF PASS (`runs/release_1_4.rst`), and `signoff/pending` is empty. Release 1.3 builds from
 its tag: `git checkout v1.3`, then `make signoff`.
-
-RTL freeze is declared at commit 3139f16 (LANES = 16, 133,653 cells, die
-294.192 x 209.520 um, 61,639 um2), as `doc/plan.rst` records.
-
-Compact outline
----------------
-
-The derivative keeps the RTL, ports, function, clocks, modes and limits, and recovers the area
-that the function does not need at synthesis: Brent-Kung carries in place of the Kogge-Stone
-map that ORFS adds, Booth multipliers, constants across module boundaries, and one area mapping
-in ABC without the speed script's restructuring, buffering and sizing (`flow/synth.tcl`,
-`flow/abc.script`, `runs/synth_r3.rst`). The RTL is unchanged. Its limits are
-`signoff/abg_tile_compact.limits.toml` and its configuration `signoff/abg_tile_compact.toml`,
-which fixes the outline and holds the die to at most 54,000 um2. The plan is `doc/compact.rst`.
-
-![placed compact outline](runs/place_r7.png)
-
-| figure | release 1.3 | compact | run |
-|---|---|---|---|
-| cells at synthesis | 133,653 | 83,883 | synth_r2, synth_r10 |
-| standard-cell area at synthesis | 15,607 um2 | 10,533 um2 | synth_r2, synth_r10 |
-| die | 294.192 x 209.520 um, 61,639 um2 | 267.840 x 190.080 um, 50,911 um2 (target at most 54,000) | synth_r10 |
-| placed timing at SS after repair | 0.0 ps (place_r4) | -7.4 ps (TNS -69.4 ps) | place_r7 |
-| grid track share | M6 39.7%, M7 39.7% | M6 39.7%, M7 39.8% | place_r7 |
-| clock tree, placement parasitics | 373.3 ps from the pin, skew 44.9 ps (route_r13's tree stage) | 346.7 ps, skew 46.3 ps | place_r7 |
-| SLVT share | 34.0% (routed) | 2.0% (clock-tree database) | place_r7 |
-| static IR estimate at the clock-tree database | 2.89% VDD (ir_r1, release 1.1) | 2.88% VDD, 2.23% VSS at 133 mW | place_r7 |
-| global route | no overflow, setup +20.1 ps after three repair rounds (grt_r19) | no overflow, setup +17.7 ps, hold +15.0 ps after one round; clock 316.1 ps from the pin, skew 46.6 ps | grt_r20 |
-| detailed route | 0 markers, 783,452 um of wire (route_r13) | 0 markers, 0 antenna violations, 484,941 um of wire, no V1 pair under 23 nm without an ECO | route_r14 |
-
-The compact figures come from the flow of commit af5bf84, in the build of place_r7, grt_r20 and
-route_r14. The timing ECO, fill, the final stage, sign-off and the release run have not run on the compact outline, and CI runs
-its flow through placement. The review of its plan left the drop with the bumps (0.78 mV of
-margin on VDD in the estimate), the register file's drop, the power, hold at FF and the routed
-insertion delay to the first full run (design review DR-62 to DR-68).
 
 Targets and results
 -------------------
 
-Figures come from the runs named in `runs/runs.csv`, on the RTL of commit 3139f16: route_r13 is
-the release build (`runs/release_1_3.rst`) and signoff_r8 its sign-off, on the ECO's views.
-Release 1.2's figures (route_r12, signoff_r6) are given where they differ. SS is 0.63 V and 100 C,
-with 5% OCV and the SDC's uncertainty.
+Figures of release 1.4 come from route_r16 and its sign-off signoff_r10 (`runs/release_1_4.rst`);
+those of release 1.3 from route_r13 and signoff_r8 (`runs/release_1_3.rst`), both on the RTL of
+commit 3139f16. SS is 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +10.5 ps (func, SS; +10.3 ps in release 1.2) | signoff_r8 |
-| hold | no violation, 8 ps uncertainty | +5.3 ps (worst corner, FF; +5.2 ps in release 1.2) | signoff_r8 |
-| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r8 |
-| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 37.0 ps at TT) | signoff_r8 |
-| slew, load and fanout | the libraries' and the SDC's limits | PASS | signoff_r8 |
-| function | bench, coverage, mutants, gate-level runs | PASS; one mutant survives (listed below) | signoff_r8 |
-| equivalence | final netlist equals synthesis and RTL | PASS | signoff_r8 |
-| frozen design | the ECO adds, removes, resizes or moves no cell, and keeps ports, pins, outline, base layers and clock tree | PASS, 0 cells added, removed, resized or moved; 22 nets rerouted by sign-off's count | signoff_r8 |
-| routing check | no marker, open or short, with V1's corner rule in the technology LEF | PASS, 0 rule violations | signoff_r8 |
-| DRC | no class beyond a stock block's | PASS on the default draw of 126 windows, and on eighteen further draws: 499 of 630 windows in all, 123 in none of 30 draws | signoff_r8, drc_r3, drc_r4 |
-| V1 corner pairs | none under 23 nm on the whole die | 0 (20 on release 1.2's routed design) | route_r13 (`make v1-pairs`) |
-| LVS | every pin on its net | PASS, no short | signoff_r8 |
-| static IR drop | at most 3% per rail | VDD 2.58% (16.3 mV), VSS 2.55% (16.1 mV) | signoff_r8 |
-| power | reported only | 148.1 mW on the sustained workload | signoff_r8 |
-| clock insertion delay | at most 350 ps from the `clk` pin | 319.1 ps at SS with the final SPEF (339.7 ps from the input of the port's modelled driver), as in release 1.2 | route_r13 (`make clock-report`) |
-| clock skew | at most 80 ps | 45.0 ps (45.2 ps in release 1.2) | route_r13 (`make clock-report`) |
-| SLVT share | at most 35% of cells | 34.0% of 142,703 cells | route_r13 (`make vt-share`) |
-| outline | 1.4:1 at 48% starting utilization | 294.192 x 209.520 um (1.404:1), 48.0% | synth_r2 |
-| global route | no overflow | no overflow; clock nets routed first, setup +20.1 ps after three repair rounds | grt_r19 |
-| detailed route | no marker | 0 router markers in route_r12 and after the V1 ECO's route | route_r12, route_r13 |
-| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% of track length, via pads counted | route_r13 (`make grid-share`) |
-| no shapes on M8, M9 or their vias | none | none in the GDS | route_r13 (`make gds-layers`) |
-| scan | eight chains, shift through every chain | PASS, 8 chains, 9,936 flops, 0 mismatches on the final netlist | route_r13 (`make scan-shift`) |
-| reset | no control output unknown after reset | PASS, 322 checks | route_r13 (`make reset-xcheck`, RTL only) |
-| throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | `+test=workload` |
-| dS latency | at most 10 cycles | 8 cycles from the first dP beat | `+test=latency` |
-| accumulator read to write-back | at most 6 cycles | 5 cycles | `tests/unit/reducer_tb.sv` |
-| cells | about 50,000 (estimate) | 133,653 at synthesis (LANES = 16, see `runs/synth_r1.rst`), 142,703 placed | synth_r2, route_r13 |
+| target | limit | release 1.4 (compact) | run | release 1.3 |
+|---|---|---|---|---|
+| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +37.0 ps (func, SS) | signoff_r10 | +10.5 ps |
+| hold | no violation, 8 ps uncertainty | +5.7 ps (FF, a load register into a Q macro's write data) | signoff_r10 | +5.3 ps |
+| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r10 | PASS |
+| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 32.4 ps at TT) | signoff_r10 | PASS (37.0 ps) |
+| slew, load and fanout | the libraries' and the SDC's limits | PASS | signoff_r10 | PASS |
+| function | bench, coverage, mutants, gate-level runs | PASS; one control mutant survives (listed below) | signoff_r10 | PASS, the same survivor |
+| equivalence | final netlist equals synthesis | PASS, 9,755 registers | signoff_r10 | PASS |
+| match with the RTL | final netlist against the RTL | PASS, with the registers that synthesis removes, merges or renumbers compared over random runs (listed below) | signoff_r10 | PASS |
+| routing check | no marker, open or short, with V1's corner rule | PASS, 0 rule violations | signoff_r10 | PASS |
+| DRC | no class beyond a stock block's | PASS on the default draw of 108 of 540 windows and on 24 further draws: 424 of 540 windows, no marker outside the stock classes | signoff_r10, drc_r5 | PASS, 499 of 630 windows |
+| V1 corner pairs | none under 23 nm on the whole die | 0, without any ECO | route_r16 (`make v1-pairs`) | 0 after the V1 ECO |
+| LVS | every pin on its net | PASS, no short | signoff_r10 | PASS |
+| static IR drop | at most 3% per rail | VDD 2.79% (17.6 mV, at the LSE/D register file), VSS 2.33% (14.7 mV) | signoff_r10 | VDD 2.58%, VSS 2.55% |
+| power | below release 1.3's 148.1 mW | 135.1 mW on the sustained workload | signoff_r10 | 148.1 mW |
+| clock insertion delay | at most 350 ps from the `clk` pin | 291.4 ps at SS with the final SPEF (312.0 ps from the input of the port's modelled driver) | route_r16 (`make clock-report`) | 319.1 ps |
+| clock skew | at most 80 ps | 42.2 ps | route_r16 (`make clock-report`) | 45.0 ps |
+| SLVT share | at most 35% of cells | 4.2% of 95,768 cells | route_r16 (`make vt-share`) | 34.0% of 142,703 |
+| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 267.840 x 190.080 um (1.409:1), 49.4% placed before repair, 50,911 um2 | synth_r10, route_r16 (`make check-floorplan`) | 294.192 x 209.520 um, 61,639 um2 |
+| global route | no overflow | no overflow after one repair round, setup +17.7 ps | route_r16 | no overflow (grt_r19) |
+| detailed route | no marker | 0 router markers, 0 antenna violations, 484,944 um of wire | route_r16 | 0 markers, 783,452 um |
+| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.8% of track length, via pads counted | route_r16 (`make grid-share`) | 39.7%, 39.7% |
+| no shapes on M8, M9 or their vias | none | none in the GDS | route_r16 (`make gds-layers`) | none |
+| scan | eight chains, shift through every chain | PASS, 8 chains, 9,721 flops, 0 mismatches on the final netlist | route_r16 (`make scan-shift`) | PASS, 9,936 flops |
+| reset | no control output unknown after reset | PASS, 322 checks | route_r16 (`make reset-xcheck`, RTL only) | PASS |
+| throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | signoff_r10 | the same |
+| dS latency | at most 10 cycles | 8 cycles from the first dP beat | signoff_r10 | the same |
+| accumulator read to write-back | at most 6 cycles | 5 cycles | `tests/unit/reducer_tb.sv` | the same |
+| cells | about 50,000 (estimate) | 83,883 at synthesis (10,533 um2), 95,768 placed (12,925 um2) | synth_r10, signoff_r10 | 133,653 (15,607 um2), 142,703 placed (17,711 um2) |
+
+Power on the sustained workload at SS (signoff_r10 against signoff_r8): macros 101.5 mW in both
+(the stated figure per macro and Liberty's), clock network 9.2 mW against 9.7, the rest of the
+logic 24.5 mW against 36.9, leakage (inside the groups above) 4.5 mW against 6.8. The tile draws
+13.0 mW less, 8.8%, and the logic without the clock a third less.
 
 Known weaknesses:
 
-- The insertion delay has 30.9 ps of margin at SS. The latest branch runs from the pin at the
-  south-west corner east along the trunk, up to the root and out to the east bank column, seven
-  stages of 29 to 56 ps. One second-level node on the south-west branch drives a single tap 24 um
-  back east of it (32.5 ps at global route), and driving such a tap from the level above was not
-  tried. Twelve tree nets run more than 20 um below M6, nearly all of it on M5 (Physical design,
-  Clock tree); the V1 ECO rerouted one of them and added 1.6 um below M6 to it
-  (`runs/release_1_3.rst`).
-- Skew is balanced on placement parasitics, not on the routed extraction, and lanes that exchange
-  data can hang below different first-level nodes (design review DR-46, DR-47). The global-route
-  stage's first repair round left a lane-crossing path at -66.1 ps, which two further rounds
-  repaired.
-- Sign-off records a figure `clock_skew_ns` of 79.8 ps for signoff_r8 and signoff_r6 (85.3 ps
-  in signoff_r5), which it holds to no limit; the project's clock report, the check of the 80 ps
-  target, reads 45.0 ps (45.2 ps in release 1.2). Sign-off's clock arrival figures are
-  reproduced by `make clock-skew` on route_r13's final database and SPEF: each is the mean of
-  the early and late arrival over the 9,679 register clock pins of `clk`, without the macro
-  pins, with the SDC's derates of 0.95 and 1.05 and its drive on the clock port (292.18 ps at
-  SS, 242.05 ps at TT, 217.46 ps at FF, as sign-off's figures). Its skew figure is not
-  reproduced and stays unexplained: on the same inputs at SS the latest late less the earliest
-  early arrival is 87.6 ps, the late spread 45.0 ps, the spread of the mean 39.0 ps, and
-  OpenSTA's setup skew without clock uncertainty 81.3 ps. The compact outline's figure has not
-  been formed yet.
-- VDD passes at 2.58% with 0.42 points of margin, at a Q macro's supply pins of lane group 3.
-- The tie straps take 39.7% of M6 and M7 against the 40% limit. `scripts/grid_share.py` counts
-  wires and via pads from the grid database but not the via shapes themselves.
-- Sign-off's drc draws 126 of the die's 630 windows a run. Release 1.1's routed design broke
-  V1.S.2 in windows that its sign-off did not draw (`runs/drc_r2.rst`). Release 1.3 removes the
-  cause: its router has V1's corner rule, `scripts/v1_pairs.py` finds no V1 pair under 23 nm on
-  the whole die, and sign-off's routing check, with the rule in the technology LEF, finds no
-  violation. The pair script holds every pair to 23 nm whatever the M2 end caps, so V1.S.3 and
-  V1.S.4 are not judged by it, and it was compared with the deck at two places only (design
-  review DR-56, DR-57). Sign-off's drc ran on nineteen draws of the ECO's GDS, which covered 499 of
-  the 630 windows with no marker outside the stock classes (`runs/release_1_3.rst`). 123 windows
-  are in none of the 30 draws that seeds 0 to 29 give, so further seeds do not reach them as far
-  as those draws show; how sign-off chooses its windows is not in its help.
-- The V1 ECO routes each selected net again in full, ten clock tree nets among them, and the
-  router moved one more clock net (`clknet_0_reg_clk`) while clearing its markers. Their lengths
-  changed by -0.3 to +1.9 um (`runs/v1eco_r1.rst`). `scripts/wire_changes.py` counts 21 changed
-  nets and sign-off's frozen check 22; the difference was not traced, and the script does not
-  compare the size of the router's patches.
-- The ECO round's copies of clock gates load the gates' enable nets, which are then routed again
-  in full, and the fill stage's clean-up routes what markers they leave (24 markers on 13 nets in
-  route_r12, 0 left). The round's second pass ran in eco_r11 on route_r10's database and met the
-  margins (setup +17.0 ps, hold +5.2 ps; `runs/route_r10.rst`); no third pass has run in a build,
-  since every round so far met the margins by the second.
-- The ECO and clean-up routes give clock nets M4 to M7, not the tree's M6 and M7; only nets
-  that the round changes are routed again.
-- The cause of RSZ-0074 (an incremental global route that reaches only some pins of a net that
-  the previous round resized) was not found. The ECO stage ends a round's timing repair on its
-  second occurrence instead of stopping; it did not occur in route_r10 or route_r12.
-- In release 1.3 the FP32 adder maps to about 3,000 cells, and its 25 instances make up over
-  half the cell count. The outline follows from that netlist. The compact outline's synthesis
-  maps it to about 1,800 cells (`runs/synth_r3.rst`).
+- VDD drops 2.79% at the LSE/D register file, 0.21 points under the limit and 0.21 points more
+  than release 1.3's worst VDD figure. The cause is the outline: release 1.3's register file lay
+  in the landing square of a VDD bump, and the compact die's bump lattice leaves it about 14 um
+  from the (220, 60) um square. The review of the plan (DR-64) proposed VDD straps between the file
+  and that square if its drop exceeded 15.6 mV; they were not added, since M6 is at 39.7% of its
+  tracks against the 40% limit and no run has judged them.
+- The match with the RTL rests in part on sign-off's random runs. The compact synthesis removes
+  registers whose D input is constant (the sign bits of P, the exponent unit's low product bit
+  13), merges the LSE subtracter's eight special-value exponent bits into one register and
+  renumbers the probability queue's words without their sign bits. These are listed under
+  `[[retimed]]` in `signoff/abg_tile_compact.toml` with their reasons, and what they feed is
+  compared over 64 random runs from reset instead of by proof. The equivalence of the final
+  netlist with the synthesized one is proved in full.
+- Hold has 5.7 ps at FF, on a load register's path into a Q macro's write data.
+- Sign-off's figure `clock_skew_ns` is the spread of the mean clock arrival (the mean of the
+  early and the late arrival, with the SDC's derates) over the register clock pins of `clk`:
+  `make clock-skew` on route_r16's final database and SPEF at SS reads 36.154 ps as
+  "mean - mean, registers", which equals sign-off's 0.036154 ns (signoff_r10). Release 1.3's
+  sign-off recorded 79.8 ps where the same spread read 39.0 ps on route_r13; release 1.3's
+  database was not rebuilt in this release to look for the difference again, so that figure stays
+  unexplained.
+- Sign-off's drc draws 108 of the die's 540 windows a run, and its draw favours windows that hold
+  more signal wire, so windows over the macros and along the edges are seldom drawn.
+  25 draws covered 424 of the 540 windows of release 1.4's GDS, and seeds 0 to 77 reach only 450;
+  of the 116 windows not drawn, 72 lie more than half over a macro (`runs/release_1_4.rst`).
+  Release 1.3's GDS was not rebuilt in this release, so its draws stay at 499 of 630 windows.
 - One mutant survives: bias macro 1 read on every bias read. The extra read lands in a register
   that is never selected while it holds the wrong word, so no legal input shows it at an output.
 - The bank read-to-write-back bound is checked only by the reducer's unit bench, since it is not
@@ -171,13 +111,18 @@ Known weaknesses:
 - The kit's fast SIMPLE_RVT Liberty has XOR, XNOR and half-adder arcs that differ from the slow
   library (STA-1111), so hold at FF through those cells rests on that view.
 - The SRAM timing views are typical only, and every macro figure rests on the SDC's 50% late
-  derate, so those paths are estimates. Macro power is Liberty's.
-- The figures are those of release 1.3's build, route_r13: the frozen stages of commit b63f7d0's
-  checkout (whose flow, constraints and RTL are commit 504f58e's) and the ECO of commit 98a59ab.
-  Later commits change records and documents only.
+  derate, so those paths are estimates. Macro power is Liberty's and the stated figure per macro.
+- The tile is placed on the chip's 40 um bump lattice, so rows of tiles stand a multiple of 80 um
+  apart unless neighbouring rows are offset by 40 um (Integration notes, Placing 64 tiles).
 
 Releases
 --------
+
+Release 1.4 (tag `v1.4`) is the compact outline: the netlist of the project's own synthesis
+script (synth_r10), a new outline, floorplan, grid, bumps and clock tree fitted to it, routed with
+V1's corner rule from the start, and judged on `signoff/abg_tile_compact.toml`
+(`runs/release_1_4.rst`). The main line builds it. `make signoff` builds and judges it, and
+`make views` builds its hand-off views, which `doc/integration.rst` describes beside release 1.3's.
 
 Release 1.3 (tag `v1.3`) is release 1.2's routed design with the V1 ECO
 (`flow/7_v1_eco.tcl` at the tag). It builds from its tag, since the main line's flow now builds
@@ -225,7 +170,7 @@ Repository
 | `tb/`, `tests/` | the top-level testbench, unit benches, the smoke bench, generated vectors (`tests/cases/`) |
 | `model/` | the bit-exact reference model in Python and the vector generator |
 | `constraints/` | the SDC of the functional and the scan-shift mode |
-| `flow/` | the seven-layer stack generator, the ORFS synthesis configuration and the own OpenROAD stages |
+| `flow/` | the seven-layer stack generator, the ORFS configuration, the own synthesis script and ABC script, and the own OpenROAD stages |
 | `scripts/` | the project's own checks (floorplan and scan targets, grid track share, scan shift, reset four-state simulation, clock insertion and skew, SLVT share, removed layers in the GDS) and the read-back of the hand-off views |
 | `signoff/` | the sign-off configuration, the locked limits, the bump feed points and the pending list |
 | `runs/` | the run table, the records of the runs that decided something, layout pictures |
