@@ -114,6 +114,8 @@ Known weaknesses:
   derate, so those paths are estimates. Macro power is Liberty's and the stated figure per macro.
 - The tile is placed on the chip's 40 um bump lattice, so rows of tiles stand a multiple of 80 um
   apart unless neighbouring rows are offset by 40 um (Integration notes, Placing 64 tiles).
+- The figures of release 1.4 are those of route_r16 and signoff_r10, built from commit 413bb91;
+  the commits after it change records and documents only.
 
 Releases
 --------
