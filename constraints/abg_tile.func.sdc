@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional operation
-# scan_en is held low whenever the tile runs, so the chains and the scan enable's own fan-out are timed in the shift mode.
+# scan_en is held low whenever the tile runs, so the chains and every change of scan_en are timed in the shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # neighbouring tiles

@@ -9,9 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan shift
-# scan_en is held high for the whole shift, so every scan flop takes its scan input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan shift and capture
+# scan_en is left free, so that its fall before a capture edge and its rise after it are timed to every scan flop, clock
+# gate and macro enable, with the budgets of the scan chains below. The functional paths are timed here at the shift
+# period as well.
 
 # tester and neighbouring tiles
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
@@ -52,6 +53,9 @@ set_input_delay {*}$core -max 5000 [get_ports {scan_en scan_in[0] scan_in[1] sca
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$core -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan_en also reaches the scan flops of chain 7, so it is timed from reg_clk as well.
+set_input_delay {*}$register_port -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_port -max 5000 [get_ports {scan_in[7]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_port -max 5000 [get_ports {scan_out[7]}]

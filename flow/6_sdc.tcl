@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# One mode a session, read as sign-off reads it: clocks propagated and the scan enable held by the
-# mode's own case analysis. The parasitics come first, so that the port budgets' reference
+# One mode a session, read as sign-off reads it: clocks propagated, and the scan enable held low by
+# case analysis in the functional mode and free in the shift mode. The parasitics come first, so that the port budgets' reference
 # registers are chosen on the routed clock tree.
 set mode $::env(VIEW_MODE)
 load_stage $results/6_final.odb

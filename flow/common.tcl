@@ -68,11 +68,12 @@ proc load_stage {odb_file} {
 
 # The flow times one scenario for both modes: the functional SDC with the scan enable left free,
 # so that the enable's fan-out gets a buffer tree and the scan paths get hold repair. Sign-off
-# holds scan_en by case analysis in each mode and times no change of it, so its own paths are
-# false here.
+# times a change of scan_en in the shift mode, where the input delay leaves 5 ns of the 10 ns
+# period, so its setup here is bounded to that budget in place of the clk period, and its hold
+# stays as in the shift mode.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # With scan_free 0 the functional SDC stands as written, as in sign-off's func mode.

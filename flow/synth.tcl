@@ -21,6 +21,13 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py --max-bits $::env(SYN
 # Multipliers are Booth encoded, and carries take Yosys's Brent-Kung map rather than the
 # Kogge-Stone map that ORFS adds by default.
 synth -top $::env(DESIGN_NAME) -hieropt -booth -noabc -run fine:
+
+# The fine run's cross-module pass can end before the lane adders see the product bits that the
+# multipliers tie to zero, which left 128 flops and their logic in each adder (synth_r12), so
+# constants are taken across the kept modules again.
+opt -hier
+opt -hier
+opt -hier
 chformal -remove
 delete t:\$print
 renames -wire

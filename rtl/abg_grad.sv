@@ -32,10 +32,26 @@ module abg_grad (
 
   // dP port: the take at an edge is known at that edge, so that the ready flop can follow it
   logic        ready_q;
+  logic        clear_q;
+  logic        stale_q;
   logic        take;
   logic        second_expected;
 
-  assign dp_ready = ready_q & rst_n_sync;
+  assign dp_ready = ready_q & ~stale_q & rst_n_sync;
+
+  // a beat offered when an abort begins belongs to the aborted run, so ready stays low until
+  // dp_valid has been low at an edge
+  always_ff @(posedge clk) begin
+    clear_q <= clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear & ~clear_q) begin
+      stale_q <= 1'b1;
+    end else if (~dp_valid) begin
+      stale_q <= 1'b0;
+    end
+  end
   assign take = dp_valid & dp_ready;
 
   // pin register

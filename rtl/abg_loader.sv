@@ -30,6 +30,8 @@ module abg_loader (
   localparam logic [1:0] KIND_BIAS = 2'd2;
 
   logic         ready_q;
+  logic         clear_q;
+  logic         stale_q;
   logic         pin_valid;
   logic [1:0]   pin_kind;
   logic [127:0] pin_data;
@@ -54,7 +56,21 @@ module abg_loader (
   logic [3:0][1:0] k_we_next;
 
   // ready is forced low in the cycle reset reaches the logic
-  assign ld_ready = ready_q & rst_n_sync;
+  assign ld_ready = ready_q & ~stale_q & rst_n_sync;
+
+  // a beat offered when an abort begins belongs to the aborted run, so ready stays low until
+  // ld_valid has been low at an edge
+  always_ff @(posedge clk) begin
+    clear_q <= clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear & ~clear_q) begin
+      stale_q <= 1'b1;
+    end else if (~ld_valid) begin
+      stale_q <= 1'b0;
+    end
+  end
 
   // pin register
   always_ff @(posedge clk) begin
