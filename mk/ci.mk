@@ -10,6 +10,7 @@ ci:
 ci-function:
 	$(MAKE) model
 	$(MAKE) unit
+	$(MAKE) directed
 	signoff run signoff/abg_tile_1ghz.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out $(BUILD)/signoff/ci
 
 ci-layout:

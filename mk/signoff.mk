@@ -12,7 +12,7 @@ signoff: $(FLOW_VIEWS)
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
 	@failed=""; \
 	signoff run signoff/abg_tile_1ghz.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for check in scan-shift reset-xcheck clock-report vt-share check-floorplan grid-share gds-layers views-check \
+	for check in directed scan-shift reset-xcheck clock-report vt-share check-floorplan grid-share gds-layers views-check \
 			v1-pairs; do \
 		case $$check in \
 			scan-shift) arguments="SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v" ;; \

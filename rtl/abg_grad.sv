@@ -1,5 +1,6 @@
 module abg_grad (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         clear,
   input  logic         rst_n_sync,
   input  logic         dp_valid,
@@ -40,12 +41,13 @@ module abg_grad (
   assign dp_ready = ready_q & ~stale_q & rst_n_sync;
 
   // a beat offered when an abort begins belongs to the aborted run, so ready stays low until
-  // dp_valid has been low at an edge
-  always_ff @(posedge clk) begin
+  // dp_valid has been low at an edge. The guard runs on the free clock, because the engine may
+  // withdraw the beat while the unit's gate is closed between runs.
+  always_ff @(posedge free_clk) begin
     clear_q <= clear;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (clear & ~clear_q) begin
       stale_q <= 1'b1;
     end else if (~dp_valid) begin

@@ -408,6 +408,7 @@ module abg_tile
   // gradient and dS port
   abg_grad grad (
     .clk        (grad_clk),
+    .free_clk   (clk),
     .clear      (clear),
     .rst_n_sync (core_rst_n_sync),
     .dp_valid   (dp_valid),

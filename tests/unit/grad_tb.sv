@@ -33,6 +33,7 @@ module grad_tb;
 
   abg_grad dut (
     .clk        (clk),
+    .free_clk   (clk),
     .clear      (clear),
     .rst_n_sync (rst_n_sync),
     .dp_valid   (dp_valid),
