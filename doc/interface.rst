@@ -9,8 +9,9 @@ dB. The function behind the ports is given in the specification (abg_tile specif
 Ports
 -----
 
-Each output comes from a flop. ``ld_ready``, ``dp_ready`` and ``reg_ack`` pass through one AND
-gate with the domain's synchronized reset after their flop. Each input is registered at the pin,
+Each output comes from a flop. ``reg_ack`` passes through one AND gate with its domain's
+synchronized reset after its flop, and ``ld_ready`` and ``dp_ready`` through one AND gate with the
+synchronized reset and the flop of their abort guard (Resets). Each input is registered at the pin,
 except ``dp_valid``, ``ds_ready`` and ``db_ready``, which also decide the transfer of their own
 cycle through a few gates (abg_tile specification, Port budgets).
 
@@ -27,7 +28,7 @@ cycle through a few gates (abg_tile specification, Port budgets).
      - in
      - 1
      -
-     - core clock, 1.111 ns (900 MHz)
+     - core clock, 1.000 ns (1 GHz). Release 1.4: 1.111 ns (900 MHz)
    * - ``rst_n``
      - in
      - 1
@@ -167,9 +168,9 @@ On the register port ``reg_req`` is the valid and ``reg_ack`` the ready. The hos
 ``reg_ack`` is high, which lasts one cycle. In that cycle ``reg_rdata`` carries the read data (0
 for a write). The host drops ``reg_req`` in the cycle after ``reg_ack``, and the port ignores
 ``reg_req`` in that cycle, so the next request starts two cycles after the acknowledge at the
-earliest. An access that does not wait is acknowledged within 4 ``reg_clk`` cycles of ``reg_req``
-rising. The only access that waits is a write of ``PASSES`` or ``SCALE`` during a start handshake,
-which is acknowledged within 16 ``reg_clk`` cycles.
+earliest. For an access that does not wait, ``reg_ack`` is high at most 4 ``reg_clk`` cycles after
+the first cycle in which ``reg_req`` is high. The only access that waits is a write of ``PASSES``
+or ``SCALE`` during a start handshake, which is acknowledged within 16 ``reg_clk`` cycles.
 
 Load port
 ---------
@@ -249,7 +250,8 @@ The first beat of a group is accepted only when all of the following hold:
 * a dS output slot is free,
 * in the last pass of a run, a drain slot is free.
 
-After the first beat ``dp_ready`` stays high until the second beat of the group is taken.
+After the first beat ``dp_ready`` stays high until the second beat of the group is taken. The dS
+output holds 4 groups, including the ``ds_`` output register.
 
 dS leaves as one beat a group, in group order, 512 beats a pass. ``ds_data[16i+15:16i]`` is the BF16
 dS of position (q, 4j + i).
@@ -381,6 +383,12 @@ acknowledged and ignored. Bits not listed read 0 and ignore writes.
      - LSE/D window. Address 0x80 + 2(32h + q) + s takes LSE (s = 0) or D (s = 1) of row q in half
        h, as FP32. Reads 0
 
+STATUS shows ``done`` 1 and ``busy`` 0 within 4 ``reg_clk`` cycles after a run ends, ``core_ready``
+within 12 ``reg_clk`` cycles after the later reset release, and ``lsed_writable[h]`` within 8
+``reg_clk`` cycles after the last read of half h, which comes before the first dP beat of the pass's
+last group is accepted. ERROR.load_error is set within 4 ``reg_clk`` cycles after its kind-3 beat is
+accepted.
+
 ``PASSES`` and ``SCALE`` hold the configuration of the next run. The core copies both when it
 accepts a start, so a write during a run changes only later runs.
 
@@ -390,7 +398,8 @@ and then its D, and the rows of a half may be written in any order.
 
 ``lsed_writable[h]`` is 1 when half h is not full, its consumed level is low and ``core_ready`` is
 1. A write to the window of half h, or a 1 in ``lsed_full`` bit h, while ``lsed_writable[h]`` is 0
-is acknowledged at once, changes nothing and sets ``lsed_overwrite``.
+is acknowledged at once, changes nothing and sets ``lsed_overwrite``. When ``done`` reads 1, each
+LSE/D half that the run consumed is writable.
 
 An ERROR bit is cleared by writing 1 to it. When an event sets a bit in the cycle of a write that
 clears it, the bit stays set.
@@ -484,6 +493,12 @@ Q, K and bias buffers and the LSE/D halves are marked empty, while their content
 run, and the engine starts again with the first dP group. The sender and the engine learn of the
 abort from the host.
 
+A load or dP beat that is offered when a reset reaches the logic is never taken. From the first
+``clk`` edge in abort, ``ld_ready`` stays low until ``ld_valid`` has been low at a later ``clk``
+edge, and ``dp_ready`` likewise with ``dp_valid``. The sender and the engine therefore withdraw a
+beat that they hold through a reset when they learn of the abort. A beat first offered after that
+edge counts as a beat of the next run.
+
 A short reset is not lost. Each domain reports its reset to the other as a level held until
 acknowledged, and the core stays in abort, ignoring start and the full levels, until the register
 domain has acknowledged its report. A start request pending when ``rst_n`` falls is cleared by the
@@ -508,8 +523,10 @@ register side and is not accepted.
        ``core_ready`` reads 1 if the core had accepted a run that was still active
    * - ``ld_ready``
      - low as soon as ``rst_n`` falls, because the reset synchronizer asserts its output without
-       waiting for an edge, and until the core leaves abort
-     - low from the first ``clk`` edge in abort until the core leaves abort
+       waiting for an edge, and until the core leaves abort and ``ld_valid`` has been low at a
+       later edge
+     - low from the first ``clk`` edge in abort until the core leaves abort and ``ld_valid`` has
+       been low at a later edge
    * - load beats accepted earlier
      - lost, including beats inside the port and half-loaded halves
      - lost, as for ``rst_n``
@@ -528,7 +545,7 @@ register side and is not accepted.
        after the release if the host still holds it
    * - ``reg_rdata``
      - not affected
-     - 0
+     - not reset
    * - LSE/D register file
      - contents kept, both halves not full
      - contents kept, both halves not full
@@ -538,9 +555,14 @@ register side and is not accepted.
 
 An access in the first cycle after a reset ends has the following outcome. After ``rst_n``, a load
 or dP beat waits, since ``ld_ready`` and ``dp_ready`` stay low until the core leaves abort. After
-``reg_rst_n``, a register access is handled as a new request. A read returns the reset values, with
-STATUS 0 until the core is ready, a write of ``PASSES`` or ``SCALE`` is performed, and a start,
-LSE/D write or ``lsed_full`` write is ignored with its error bit while ``core_ready`` is 0.
+``reg_rst_n``, a register access is handled as a new request. A request held through ``reg_rst_n``,
+or raised in the first cycle after it, is acknowledged within 4 ``reg_clk`` cycles of the release.
+A read returns the reset values, with STATUS 0 until the core is ready, a write of ``PASSES`` or
+``SCALE`` is performed, and a start, LSE/D write or ``lsed_full`` write is ignored with its error
+bit while ``core_ready`` is 0.
+
+A kind-3 beat accepted less than 4 ``reg_clk`` cycles before a reset, or during one, may leave
+``load_error`` clear. After resets of both domains that overlap, ERROR.aborted may read 0 or 1.
 
 Reset values of the outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,8 +574,8 @@ Reset values of the outputs
    * - output
      - value during reset and until the first transfer
    * - ``ld_ready``, ``dp_ready``
-     - 0, until the core has left abort. Then ``ld_ready`` rises when a target is free and
-       ``dp_ready`` when a group can be accepted
+     - 0, until the core has left abort and the port's valid has been low at a ``clk`` edge. Then
+       ``ld_ready`` rises when a target is free and ``dp_ready`` when a group can be accepted
    * - ``ds_valid``, ``db_valid``
      - 0
    * - ``ds_data``, ``db_data``
@@ -561,6 +583,6 @@ Reset values of the outputs
    * - ``reg_ack``
      - 0
    * - ``reg_rdata``
-     - 0, and defined only in the ``reg_ack`` cycle of a read
+     - not reset. Defined only in the ``reg_ack`` cycle of a read
    * - ``scan_out``
      - 0

@@ -175,7 +175,7 @@ The first dP beat of a group is accepted only when all of the following hold:
 * the group's four P values are in the P queue,
 * at least 4 cycles have passed since the previous group's first beat was accepted, and at least
   3 since its second beat,
-* the dS output queue has a free slot,
+* the dS output queue has a free slot (it holds 4 groups, including the ``ds_`` output register),
 * in the last pass of a run, the drain queue has a free slot.
 
 The second beat of a group is accepted whenever it is offered. ``dp_ready`` is low for the two
@@ -499,9 +499,9 @@ the register file model, a rising ``wclk`` edge with ``wen_in`` writes the bits 
 Clocks, resets and crossings
 ----------------------------
 
-The core domain runs on ``clk`` (1.111 ns, 900 MHz) and the register domain on ``reg_clk`` (5 ns,
-200 MHz). The two clocks are asynchronous. ``rst_n`` belongs to ``clk`` and ``reg_rst_n`` to
-``reg_clk``. Both are active low and asynchronous at the pins, and the constraints bound each with a
+The core domain runs on ``clk`` (1.000 ns, 1 GHz, and 1.111 ns, 900 MHz, in release 1.4) and the
+register domain on ``reg_clk`` (5 ns, 200 MHz). The two clocks are asynchronous. ``rst_n`` belongs
+to ``clk`` and ``reg_rst_n`` to ``reg_clk``. Both are active low and asynchronous at the pins, and the constraints bound each with a
 maximum delay and no input delay.
 
 Each reset enters a two-stage reset synchronizer (``abg_reset_sync``) whose flops have an
@@ -510,7 +510,10 @@ synchronized reset, because no ASAP7 scan flop has an asynchronous reset. The cl
 while a reset is held. A clock gate opens while its domain's synchronized reset is asserted or the
 core is in abort, so that the synchronous clear reaches the flops behind a closed gate. Each ready
 and ``reg_ack`` is a flop followed by one AND gate with its domain's synchronized reset, so that no
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. The AND gates of ``ld_ready`` and
+``dp_ready`` also take an abort guard, a flop that is set at the first ``clk`` edge in abort and
+cleared at an edge at which the port's valid is low. A beat held through a reset by a sender that
+follows the handshake rule is therefore never counted into the next run.
 
 Each domain reports its reset to the other as a level. The level is set while the domain's
 synchronized reset is asserted and is held after the release until the other domain's acknowledge
@@ -583,7 +586,11 @@ Before insertion ``scan_out`` is tied low.
 
 Shift mode runs both clocks at 10 ns with ``scan_en`` high and both resets released. While
 ``scan_en`` is high the macro enables are held off and the clock gates are open through their test
-enable.
+enable. During shift every port and register carries chain data, and both domains are reset before
+functional operation. The macros keep their contents. The shift mode's constraints leave
+``scan_en`` free, so that its fall before a capture edge and its rise after it are timed to every
+scan flop, clock gate and macro enable at the 10 ns period, with 5 ns of input delay (from ``clk``,
+and from ``reg_clk`` for chain 7).
 
 There are eight clock gates (``abg_icg``, an ICGx2 cell) in the ``clk`` domain, one for each lane
 cluster and one each for the dot tree with the probability unit, the gradient unit, the reducer and
@@ -711,17 +718,17 @@ clock-to-Q).
      - budget
      - internal window before flop setup or clock-to-Q
    * - ``ld_``
-     - 1,111 ps
+     - 1,000 ps
      - 555 ps
-     - 1,111 - 33 - 555 = 523 ps
+     - 1,000 - 33 - 555 = 412 ps
    * - ``dp_``, ``ds_``
-     - 1,111 ps
+     - 1,000 ps
      - 445 ps
-     - 1,111 - 33 - 445 = 633 ps
+     - 1,000 - 33 - 445 = 522 ps
    * - ``db_``
-     - 1,111 ps
+     - 1,000 ps
      - 500 ps
-     - 1,111 - 33 - 500 = 578 ps
+     - 1,000 - 33 - 500 = 467 ps
    * - ``reg_``
      - 5,000 ps
      - 2,000 ps
@@ -737,7 +744,7 @@ SRAM derate
 The macros have a typical view only, with 218 ps from clock to output. The kit's SRAM-flavour cells
 are about 1.5 times slower at SS than at TT, so the constraints derate the macro arcs late by 50%
 (about 327 ps from clock to output). Macro outputs are registered before logic, which leaves
-about 1,111 - 33 - 327 = 751 ps for the wire and the register setup. Timing figures on macro paths
+about 1,000 - 33 - 327 = 640 ps for the wire and the register setup. Timing figures on macro paths
 rest on this derate and are estimates.
 
 Power grid
