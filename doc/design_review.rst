@@ -823,3 +823,49 @@ the speed grade is not signed off.
        goal in ``signoff/abg_tile_1ghz.toml``, as for release 1.4. The 54,000 um2 is release 1.4's
        die target, which the speed grade keeps.
      - sign-off's goals on route_r18
+
+Resets and scan enable
+----------------------
+
+DR-88 to DR-90 come from working the reset and scan cases of the requirements (each reset alone in
+mid-traffic, a capture in the shift mode) against the RTL and the constraints of route_r18. Each
+is covered in the speed grade's full run route_r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-88
+     - A sender holds a bias beat through ``rst_n`` alone, as the handshake rule requires. About 21
+       edges after the release ``ld_ready`` rises and the beat is taken, before the host can read
+       ``core_ready``, and it becomes bias beat 0 of the next run, so every dS and dB of that run
+       is wrong and no ERROR bit is set. The same holds after ``reg_rst_n`` alone, and for a dP
+       beat held by the engine.
+     - high
+     - An abort guard on each port, set at the first ``clk`` edge in abort and cleared at an edge
+       at which the port's valid is low, keeps ``ld_ready`` and ``dp_ready`` low. The guard runs
+       on the free clock. The sender and the engine withdraw a held beat when they learn of the
+       abort (abg_tile interface, Resets).
+     - ``make directed`` (``tests/directed/reset_beat_tb.sv``, five runs, each failing on the RTL
+       without the guard), the top-level bench unchanged
+   * - DR-89
+     - The change of ``scan_en`` at a capture is timed in no mode: the functional mode holds it at
+       0, the shift mode held it at 1, and the flow made its paths false, so its fan-out of about
+       9,970 pins has no bound.
+     - medium
+     - The shift mode leaves ``scan_en`` free with 5 ns of input delay at the 10 ns period, from
+       ``clk`` and for chain 7 from ``reg_clk``. The flow bounds its setup to 5 ns and keeps its
+       hold.
+     - sign-off's slack in the shift mode on route_r19; ``make port-figures``
+   * - DR-90
+     - ``ld_ready``, ``dp_ready`` and ``reg_ack`` fall through the reset synchronizer's
+       asynchronous clear when a reset pin falls, asynchronously to the neighbours' clocks, and no
+       document gives the delay.
+     - low
+     - The integration notes give the delay from each reset pin to the three ports at SS and FF.
+     - ``make port-figures`` on route_r19

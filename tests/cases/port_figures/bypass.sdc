@@ -1,0 +1,3 @@
+# neighbouring tiles
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 10 [get_ports *]
