@@ -120,11 +120,9 @@ Outline
 
 The outline is drawn from the speed grade's netlist by the same rule as release 1.4: standard
 cells and macros at 48% of the core, an aspect ratio of 1.4, a core inset of 2.16 um and a
-height on the 2.16 um grid. synth_r12, the speed grade's netlist with every RTL change of this
-document, holds 86,687 cells and gives a die of 268.704 x 192.240 um (51,656 um2), one 0.864 um
-step wider and one 2.16 um row taller than release 1.4's. Its lane adders no longer drop the
-logic of the constant product bits (1,793 cells each against 1,405 in synth_r11), a change of
-synthesis that was not traced. The figure is a goal in ``signoff/abg_tile_1ghz.toml``, and the
+height on the 2.16 um grid. synth_r13, the speed grade's netlist with every RTL change of this
+document, holds 83,561 cells and gives release 1.4's die of 267.840 x 190.080 um (50,911 um2).
+The figure is a goal in ``signoff/abg_tile_1ghz.toml``, and the
 release target stays at most 54,000 um2. The macros,
 regions, pins and bumps are placed from the core's corners by release 1.4's scripts, and the
 bump feed points are generated again from the grid database.
@@ -316,9 +314,8 @@ minus the same infinite D), so that both gradient multipliers see a NaN differen
 finite, nonzero P. They kill a mutant of the multiplier's NaN test that the first mutant run of
 the new RTL left alive.
 
-The change costs synthesis one effect that was not intended. With the sign-bit registers gone,
-Yosys stops its rounds of cross-module optimization earlier, and the eight lane adders that take
-BF16 products keep 128 flops of constant low bits that synthesis used to remove (1,793 cells a
-lane adder in synth_r12 against 1,405 in synth_r11, about 360 um2). Three ``opt -hier`` passes
-after the fine synthesis restored release 1.4's 9,725 flops in a trial synthesis, but that
-change was not taken into the speed grade's build.
+Synthesis takes constants across the kept modules again after the fine run (three ``opt
+-hier`` passes). Without them, the RTL without the sign-bit registers ends Yosys's cross-module
+rounds early, and the eight lane adders that take BF16 products keep 128 flops of constant low
+bits and their logic (1,793 cells a lane adder in synth_r12 against 1,405), one tie cell of which
+drove 125 loads past the slew limit.
