@@ -7,61 +7,72 @@ engine on the north edge, the load port is on the west edge, the drain on the ea
 register port on the south edge. The ports and registers are specified in the interface
 specification (abg_tile interface).
 
-These notes describe release 1.4, the compact outline, which is the released design, and give
-release 1.3's figures beside it where they differ. The main line now builds the 1 GHz speed grade
-(1 GHz speed grade), which is not signed off yet. It keeps release 1.4's function, ports, modes,
-register map, pin layers and edges and bump lattice, runs ``clk`` at 1.000 ns and gives its scan
-pins half that period (500 ps). Its die is 268.704 x 192.240 um (51,656 um2, synth_r12), and its
-hand-off views and their figures will be added here once it is signed off.
+These notes describe release 1.5, the 1 GHz speed grade, which is the released design, and give
+release 1.4's figures beside it where they differ. Release 1.5 is release 1.4's compact tile with
+``clk`` at 1.000 ns in place of 1.111 ns (1 GHz speed grade). It keeps release 1.4's function,
+ports, modes, register map, outline, pin layers and edges and bump lattice. It adds an abort guard
+to ``ld_ready`` and ``dp_ready`` (Resets), and its shift mode times the change of ``scan_en``
+(Clocks). Release 1.4 builds from its tag ``v1.4``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * -
+     - release 1.5 (1 GHz speed grade)
      - release 1.4 (compact outline)
-     - release 1.3
    * - builds from
-     - the main line (route_r16, commit 413bb91)
-     - the tag ``v1.3`` (route_r13)
+     - the main line (route_r19, commit 3ae5bde)
+     - the tag ``v1.4`` (route_r16, built from commit 413bb91)
+   * - ``clk`` period
+     - 1.000 ns
+     - 1.111 ns
    * - die
      - 267.840 x 190.080 um (1.409:1), 50,911 um2
-     - 294.192 x 209.520 um (1.404:1), 61,639 um2
+     - the same
    * - cells placed, cell area
+     - 96,574, 13,040 um2
      - 95,768, 12,925 um2
-     - 142,703, 17,711 um2
+   * - routed wire
+     - 486,948 um
+     - 484,944 um
    * - sign-off
-     - SIGNOFF PASS (signoff_r10) and ``--release`` PASS (``runs/release_1_4.rst``)
-     - SIGNOFF PASS (signoff_r8) and ``--release`` PASS (``runs/release_1_3.rst``)
+     - SIGNOFF PASS (signoff_r13) and ``--release`` PASS (release record release_1_5)
+     - SIGNOFF PASS (signoff_r10) and ``--release`` PASS (release record release_1_4)
    * - setup, hold
-     - +37.0 ps (SS), +5.7 ps (FF)
-     - +10.5 ps, +5.3 ps
+     - +19.3 ps (SS), +5.9 ps (FF)
+     - +37.0 ps, +5.7 ps
    * - static IR drop VDD, VSS (limit 3%)
+     - 2.76% (17.4 mV), 2.58% (16.3 mV)
      - 2.79% (17.6 mV), 2.33% (14.7 mV)
-     - 2.58% (16.3 mV), 2.55% (16.1 mV)
    * - power, sustained workload
+     - 150.2 mW
      - 135.1 mW
-     - 148.1 mW
    * - clock insertion from the pin, skew (SS)
+     - 284.6 ps, 38.8 ps
      - 291.4 ps, 42.2 ps
-     - 319.1 ps, 45.0 ps
    * - V1 pairs under 23 nm
      - 0, routed with V1's corner rule from the start
-     - 0, after a metal-only ECO of release 1.2's design
+     - the same
 
-Release 1.4 was built by one ``make signoff`` from a clean checkout into an empty build folder
-(route_r16) and judged on ``signoff/abg_tile_compact.toml``, which gave SIGNOFF PASS (signoff_r10)
-with every project check passing; ``signoff run --release`` on the same views passed too. Release
-1.3 is release 1.2's routed design with a metal-only ECO that gives V1 the deck's corner rule, and
-its figures below are those of route_r13 and signoff_r8. ``signoff/pending`` is empty in both.
+Release 1.5 was built by one ``make signoff`` from a clean checkout of commit 3ae5bde into an
+empty build folder (route_r19) and judged on ``signoff/abg_tile_1ghz.toml``, which gave SIGNOFF
+PASS (signoff_r13), and ``signoff run --release`` on the same views passed too (release record
+release_1_5). The project checks passed on route_r19's final database, the grid share by hand
+(release record release_1_5, Full run).
+Release 1.4 was built in the same way (route_r16) and judged on ``signoff/abg_tile_compact.toml``,
+which gave SIGNOFF PASS (signoff_r10) with every project check passing, and ``signoff run
+--release`` on the same views passed too. ``signoff/pending`` is empty in both.
+
+Release 1.3, the larger outline that release 1.4 replaced (61,639 um2), builds from the tag
+``v1.3``, and its figures are in its release record (release_1_3).
 
 Views
 -----
 
 ``make views`` runs the flow through the final stage and writes every hand-off view into
-``build/flow/results/asap7/abg_tile/base``. Release 1.3's views come from its tag, where they lie in
-``build/flow/results/asap7/abg_tile/v1eco``. The GDS, the netlist and the SPEF are build
-products and are never committed.
+``build/flow/results/asap7/abg_tile/base``. Release 1.4's views are built from its tag in the same
+way. The GDS, the netlist and the SPEF are build products and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -138,11 +149,10 @@ command line (``VIEWS_DIR``, or each check's own variables in ``mk/views.mk``).
        ``func``, typical with ``func`` and fast with ``shift``, so each SPEF and each SDC is read
        once
 
-On release 1.4's views (route_r16), every read-back passes (``make signoff`` of that run). The
-abstract has 490 signal pins and 148 M7 supply straps, and each model times 487 data pins. The
-netlist has 95,791 instances, and 175 drivers without a load have no parasitics. On release 1.3's
-views (v1eco_r1) the abstract had 162 M7 supply straps and the netlist 142,726 instances, with 30
-drivers without a load.
+On release 1.5's views (route_r19), every read-back passes (``make signoff`` of that run). The
+abstract has 490 signal pins and 147 M7 supply straps (release 1.4: 148, route_r16), and each
+model times 487 data pins in both releases. The netlist has 96,597 instances (release 1.4: 95,791),
+and 167 drivers without a load have no parasitics (release 1.4: 175).
 
 ``make views-check-cases`` runs each read-back on a small good input, which must pass, and on a
 bad one, which must fail with its own message: a LEF without one pin, a Liberty with a group left
@@ -156,124 +166,117 @@ Each pin is 0.024 um wide and reaches 0.2 um in from the die edge, centred on a 
 its layer (M4 rows and M5 columns at 0.012 um plus a multiple of 0.048 um). The pins of a group
 are spread evenly over their span in the dictionary order of their names, from south to north on
 the west and east edges and from west to east on the north and south edges. The spans below are
-measured between pin centres in the abstracts of route_r16 (release 1.4) and signoff_r2 (release
-1.3, whose floorplan, macro and pin scripts are release 1.2's). The pin scripts place each group
-from the macros and the core's corners that they find, so the groups keep their edges and order.
+measured between pin centres in the abstract of route_r19. Every span is the same in route_r16's
+abstract (release 1.4), because both releases have the same outline, macro placement and pin
+scripts. The pin scripts place each group from the macros and the core's corners that they find,
+so the groups keep their edges and order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 8 29 29
+   :widths: 26 10 10 54
 
    * - pins
      - edge
      - layer
-     - release 1.4 span (um from the south-west corner)
-     - release 1.3 span
+     - span (um from the south-west corner)
    * - ``clk``
      - west
      - M4
-     - y = 1.020
      - y = 1.020
    * - ``ld_*`` (132)
      - west
      - M4
      - y = 3.228 to 59.340, below the lowest cluster macro
-     - y = 3.276 to 78.732
    * - ``dp_*`` (66)
      - north
      - M5
      - x = 119.388 to 162.300
-     - x = 119.484 to 175.404
    * - ``ds_*`` (66)
      - north
      - M5
      - x = 162.972 to 205.932
-     - x = 176.268 to 232.140
    * - ``db_*`` (130)
      - east
      - M4
      - y = 3.228 to 59.340, below the lowest bank
-     - y = 3.276 to 78.732
    * - ``rst_n``
      - south
      - M5
      - x = 62.364
-     - x = 62.508
    * - ``scan_*`` (17)
      - south
      - M5
      - x = 63.900 to 88.236
-     - x = 64.284 to 93.084
    * - ``reg_rst_n``, ``reg_clk``, ``reg_*`` (77)
      - south
      - M5
      - x = 89.772 to 205.500, the register port at the east end beside the LSE/D register file
-     - x = 94.908 to 231.708
 
-The compact outline puts the load and drain pins 0.428 um apart (about 9 M4 tracks of 0.048 um),
-against 0.576 um (12 tracks) in release 1.3.
+The load pins stand 8 or 9 M4 tracks of 0.048 um apart (0.428 um on average) and the drain pins 9
+or 10 tracks (0.435 um).
 
 Clocks
 ------
 
-``clk`` (1.111 ns) enters at the south-west corner, where the chip's clock spine ends. Inside,
-a trunk takes it to the centre of the core, where the tree begins, and the macro clock pins are
-balanced in the same tree as the registers. ``reg_clk`` (5 ns) is asynchronous to ``clk``,
-enters on the south edge beside the register port, and has a small tree of its own. In shift
-mode both clocks run at 10 ns.
+``clk`` (1.000 ns, 1.111 ns in release 1.4) enters at the south-west corner, where the chip's
+clock spine ends. Inside, a trunk takes it to the centre of the core, where the tree begins, and
+the macro clock pins are balanced in the same tree as the registers. ``reg_clk`` (5 ns) is
+asynchronous to ``clk``, enters on the south edge beside the register port, and has a small tree
+of its own. In shift mode both clocks run at 10 ns.
 
 The SDC sets ``BUFx4_ASAP7_75t_L`` as the driving cell of every input. On ``clk`` it models the
-last buffer of the chip's clock spine, whose delay (20.6 ps at SS on the final SPEF of route_r16
-and of route_r13) belongs to the chip. The chip balances its spine to the tile's ``clk`` pin, and
+last buffer of the chip's clock spine, whose delay (20.6 ps at SS on the final SPEF of route_r19
+and of route_r16) belongs to the chip. The chip balances its spine to the tile's ``clk`` pin, and
 the tile's insertion delay counts from that pin: each clock pin's late arrival with the SDC's
 derates, less the late arrival at the ``clk`` port (``make clock-report``), which prints the figure
 from the input of the modelled driver as well. The specification's limits of 350 ps and 80 ps
-apply at SS. Release 1.2 read release 1.3's insertion delay with 45.2 ps of skew (route_r12), and
-release 1.1 387.6 ps from the pin with 76.3 ps of skew (route_r7).
+apply at SS.
 
 The table gives the figures of ``make clock-report CLOCK_REPORT_CORNER=SS`` (then TT and FF) on
-each release's final database with its final SPEF: route_r16 for release 1.4, and the ECO's
-database v1eco_r1 (route_r13's) for release 1.3.
+each release's final database with its final SPEF: route_r19 for release 1.5 and route_r16 for
+release 1.4.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 30 30 15 15
 
    * - corner
-     - latest clock pin from the pin (from the driver's input), release 1.4
-     - release 1.3
-     - earliest pin from the pin, skew, release 1.4
-     - release 1.3
+     - latest clock pin from the pin (from the driver's input), release 1.5
+     - release 1.4
+     - earliest pin from the pin, skew, release 1.5
+     - release 1.4
    * - SS
+     - 284.6 ps (305.2 ps), ``g_lane[1].lane_group/g_half[0].q_ram/ram/clk``
      - 291.4 ps (312.0 ps), ``g_lane[0].lane_group/k_word[0][92]``
-     - 319.1 ps (339.7 ps), ``reducer/in_ds[47]``
+     - 245.7 ps, 38.8 ps
      - 249.2 ps, 42.2 ps
-     - 274.1 ps, 45.0 ps
    * - TT
-     - 243.6 ps (257.7 ps), the same pin
-     - 269.3 ps (283.4 ps), the same pin
+     - 236.6 ps (250.8 ps), ``g_lane[0].lane_group/group_adder/s1_exponent[5]``
+     - 243.6 ps (257.7 ps), the same pin as at SS
+     - 202.7 ps, 33.9 ps
      - 205.4 ps, 38.2 ps
-     - 229.9 ps, 39.4 ps
    * - FF
-     - 221.6 ps (232.1 ps), the same pin
-     - 245.9 ps (256.3 ps), the same pin
+     - 213.7 ps (224.2 ps), the same pin as at TT
+     - 221.6 ps (232.1 ps), the same pin as at SS
+     - 181.1 ps, 32.6 ps
      - 183.9 ps, 37.7 ps
-     - 208.5 ps, 37.4 ps
 
 The port budgets count from the mean clock arrival at the block's registers, not from the pin.
 The chip's clock spine must therefore deliver ``clk`` to the tile's pin earlier than to the
 partner registers of the engine, the load sender and the drain receiver, by that mean arrival.
-Sign-off gives the mean arrival of ``clk`` as 271.4 ps at SS, 222.6 ps at TT and 198.6 ps at FF
-(signoff_r10, both modes; release 1.3: 292.2, 242.0 and 217.5 ps, signoff_r8), and that of
-``reg_clk`` at its registers as 153.7, 112.2 and 89.0 ps (release 1.3: 202.9, 146.8 and 116.3
-ps). ``make clock-skew`` reproduces the figures of ``clk`` (271.425 ps at SS on route_r16) as the
-mean of the early and the late arrival over the register clock pins, with the SDC's derates and
-its driving cell on the clock port, so they count from the input of the modelled driver; the advance at the pin is smaller by the
-driver's delay (20.6 ps at SS). The timing models are written without the SDC's driving cells
-and count their arcs from the clock pins, so they include the tree and not the spine's last
-buffer. Read with the block's own SDC and a clock that reaches the pin without that advance, the
-slow model of release 1.4 gives a setup slack of -66.1 ps and a hold slack of -178.8 ps at its
-ports (release 1.3: -205.4 and -166.6 ps; the Liberty read-back of ``make views-check``).
+Sign-off gives the mean arrival of ``clk`` as 265.9 ps at SS, 217.2 ps at TT and 193.2 ps at FF
+(signoff_r13, both modes; release 1.4: 271.4, 222.6 and 198.6 ps, signoff_r10), and that of
+``reg_clk`` at its registers as 157.5, 114.9 and 91.1 ps (release 1.4: 153.7, 112.2 and 89.0
+ps). ``make clock-skew`` reproduces the figures of ``clk`` (265.932 ps at SS on route_r19,
+271.425 ps on route_r16) as the mean of the early and the late arrival over the register clock
+pins, with the SDC's derates and its driving cell on the clock port. They therefore count from
+the input of the modelled driver, and the advance at the pin is smaller by the driver's delay
+(20.6 ps at SS). The timing models are written without the SDC's driving cells and count their
+arcs from the clock pins, so they include the tree and not the spine's last buffer. Read with the
+block's own SDC and a clock that reaches the pin without that advance, the slow model of release
+1.5 gives a setup slack of -147.6 ps and a hold slack of -170.3 ps at its ports (the Liberty
+read-back of ``make views-check`` on route_r19). Release 1.4's slow model gives -66.1 and -178.8
+ps (route_r16).
 
 .. list-table::
    :header-rows: 1
@@ -296,14 +299,31 @@ ports (release 1.3: -205.4 and -166.6 ps; the Liberty read-back of ``make views-
      - 2.0 ns
    * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 555.5 ps (functional mode)
+     - 500 ps, half the period (functional mode, 555.5 ps in release 1.4)
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``reg_clk``
      - 2.5 ns (functional mode)
 
 An input may reach the pin up to its budget after the clock edge, and an output leaves enough of
 the period for its budget outside. Every input is driven and every output loaded as by the
-neighbouring tiles (``BUFx4_ASAP7_75t_L``, 10 fF). In shift mode every port has 5 ns.
+neighbouring tiles (``BUFx4_ASAP7_75t_L``, 10 fF). The budgets of the ``clk`` ports keep release
+1.4's values, because they are the neighbours' own delays, so the block's share of each such path
+is 111 ps shorter than in release 1.4. In shift mode every port has 5 ns.
+
+``scan_en`` must be held low in functional mode. The shift mode leaves it free and times its
+change, the fall before a capture edge and the rise after it, to all 10,239 endpoints that it
+reaches (9,740 scan flops, 453 clock gates and 46 macro enables). The change is timed at the 10 ns
+shift period from ``clk`` and, for chain 7, from ``reg_clk``, reaching the pin between 0 and 5 ns
+after the clock's mean arrival. On route_r19's final database and SPEF (``make port-figures``) it
+arrives inside the block at most 2,318.3 ps after the pin at SS, with 2,428.4 ps of setup slack,
+and at least 71.2 ps after it at FF, with 32.5 ps of hold slack. The chip's ``scan_en`` network
+must deliver the change to the pin within that window. The timing models have no ``scan_en`` arc,
+because the functional mode holds it at 0, so these figures come from ``make port-figures`` alone.
+Release 1.4 did not time this change.
+
+The eight chains hold 9,740 flops: 1,354 or 1,355 in each of chains 0 to 6 on ``clk`` and 259 in
+chain 7 on ``reg_clk``. ``make scan-shift`` shifts through every chain of route_r19's netlist
+(1,419 shift cycles).
 
 Resets
 ------
@@ -320,7 +340,43 @@ matrix engine with the first dP group. The block does not signal the abort on th
 sender and the engine learn of it from the host. The outcome at each port is given in the
 interface specification (abg_tile interface, Resets).
 
-``scan_en`` must be held low in functional mode.
+A load or dP beat that the sender or the engine holds when a reset reaches the logic is never
+taken. ``ld_ready`` stays low until ``ld_valid`` has been low at a ``clk`` edge, and ``dp_ready``
+likewise with ``dp_valid``, so the sender and the engine withdraw the beat when they learn of the
+abort from the host. Release 1.4 does not have this guard and takes a held beat into the next
+run, so with release 1.4 a sender and an engine must drop valid at a reset.
+
+``ld_ready`` and ``dp_ready`` are each a flop ANDed with the core's synchronized reset and with
+the abort guard flop, and ``reg_ack`` is a flop ANDed with the register domain's synchronized
+reset. The output flop of each reset synchronizer is cleared asynchronously, so these three
+outputs fall as soon as their reset pin falls, without a clock edge and asynchronously to the
+neighbours' clocks. The load sender, the matrix engine and the host must take that edge as
+asynchronous, or be reset with the tile. The delays below run from the pin through the
+synchronizer's clear on route_r19's final database and SPEF (``make port-figures``), with the
+delay from the input of the modelled driver in parentheses. The timing models have no arc from a
+reset pin to an output. Release 1.4's readies fall in the same way, and their delays were not
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - reset pin
+     - output
+     - latest, SS
+     - earliest, FF
+   * - ``rst_n``
+     - ``ld_ready``
+     - 273.4 ps (289.0 ps)
+     - 128.2 ps (135.6 ps)
+   * - ``rst_n``
+     - ``dp_ready``
+     - 447.3 ps (463.0 ps)
+     - 239.7 ps (247.0 ps)
+   * - ``reg_rst_n``
+     - ``reg_ack``
+     - 236.4 ps (252.1 ps)
+     - 104.6 ps (111.9 ps)
 
 Register-port sequence
 ----------------------
@@ -346,9 +402,9 @@ The chip feeds the block from package bumps on M7 on a 40 um checkerboard centre
 (20 + 40i, 20 + 40j) um from the die origin, VDD where i + j is even and VSS where it is odd. Each
 bump lands on a 15 um square that holds an M7 strap of its net. The die holds 18 VDD and 17 VSS
 bumps in both releases: the last column (x = 260 um) and row (y = 180 um) of the lattice still lie
-inside the compact die. ``make bumps`` writes them as the feed points of the IR analysis
-(``signoff/abg_tile_compact.bumps.toml``; release 1.3's is ``signoff/abg_tile.bumps.toml`` at the
-tag ``v1.3``).
+inside the die. ``make bumps`` writes them as the feed points of the IR analysis
+(``signoff/abg_tile_1ghz.bumps.toml``, and release 1.4's ``signoff/abg_tile_compact.bumps.toml`` at
+the tag ``v1.4``). The feed points differ between the releases because the M7 straps moved.
 
 .. list-table::
    :header-rows: 1
@@ -403,34 +459,37 @@ tag ``v1.3``).
      - VSS
      - VDD
 
-Release 1.4 draws 135.1 mW with the sustained workload's activity at SS (signoff_r10), 214 mA a
-rail at 0.63 V, or about 12 mA a VDD bump and 13 mA a VSS bump on average; release 1.3 draws
-148.1 mW (signoff_r8). Of the 135.1 mW, the macros take 101.5 mW (as in release 1.3), the clock
-network 9.2 mW (9.7), the rest of the logic 24.5 mW (36.9), and leakage, inside those groups,
-4.5 mW (6.8). Macro power rests partly on the specification's stated figure per macro, so the
-current is an estimate.
+Release 1.5 draws 150.2 mW at 1 GHz with the sustained workload's activity at SS (signoff_r13),
+238 mA a rail at 0.63 V, or about 13 mA a VDD bump and 14 mA a VSS bump on average. Release 1.4
+draws 135.1 mW at 1.111 ns (signoff_r10). Of the 150.2 mW, the macros take 112.3 mW (release 1.4:
+101.5), the clock network 10.2 mW (9.2), the rest of the logic 27.7 mW (24.5), and leakage, inside
+those groups, 4.7 mW (4.5). A pass of 8,192 cycles takes 1.230 uJ in both releases. Macro power
+rests partly on the specification's stated figure per macro, scaled to 1 GHz for release 1.5, so
+the current is an estimate.
 
 The block's limit on static IR drop is 3% of 0.63 V (18.9 mV) on each rail, measured from the
 bumps as ideal sources. In a hierarchy the drops of the levels add, so the drop above the bumps
 (package and bumps) and the block's own drop together must stay within the chip's budget for a
-cell. Release 1.4 (signoff_r10) drops 2.79% (17.6 mV) on VDD, at the LSE/D register file, and
-2.33% (14.7 mV) on VSS, at a Q macro of lane group 2. Release 1.3 (signoff_r8) drops 2.58% (16.3
-mV) on VDD, at a Q macro of lane group 3, and 2.55% (16.1 mV) on VSS, at a K macro of lane group 1.
-The compact die leaves the register file about 14 um from the landing square of its nearest VDD
-bump, where release 1.3's lay inside one. The chip's budget may take the block's own drop at
-these figures, or at the 18.9 mV limit on each rail where the block's margin is not to be relied
-on.
+cell. Release 1.5 (signoff_r13) drops 2.76% (17.4 mV) on VDD, at the Q macro of lane group 3's
+half 1, and 2.58% (16.3 mV) on VSS, at the Q macro of lane group 2's half 0. Release 1.4
+(signoff_r10) drops 2.79% (17.6 mV) on VDD, at the LSE/D register file, and 2.33% (14.7 mV) on
+VSS, at a Q macro of lane group 2. The worst VDD point left the register file because the speed
+grade's grid doubles the VDD straps over the file and moves the M7 straps that fell on macro halos
+at row ends into the rows (1 GHz speed grade, IR drop). The chip's budget may take the block's own
+drop at these figures, or at the 18.9 mV limit on each rail where the block's margin is not to be
+relied on.
 
 Routing over the block
 ----------------------
 
 The block's grid has M1 follow-pin rails, M7 straps 0.544 um wide with VDD and VSS alternating
 at a pitch of 2 to 5 um a net, and up to three sets of M6 tie straps 0.288 um wide, each
-alternating every 2.43 um, which also run over the SRAMs. In release 1.4 it takes 39.7% of the M6
-and 39.8% of the M7 track length inside the core, the M6 pads of the via stacks counted, against
-the specification's 40% (route_r16, ``make grid-share``; release 1.3: 39.7% and 39.7%, route_r13).
-The compact outline's grid script places its M7 bands and M6 tie sets from the macros it finds. The other tracks carry the block's own
-signals.
+alternating every 2.43 um, which also run over the SRAMs. Each of the three VDD straps over the
+LSE/D register file has a second VDD strap 0.7 um east of it. In release 1.5 the grid takes 39.7%
+of the M6 and 39.7% of the M7 track length inside the core, the M6 pads of the via stacks counted,
+against the specification's 40% (``scripts/grid_share.py`` on route_r19's final database). Release
+1.4 takes 39.7% and 39.8% (route_r16, ``make grid-share``). The grid script places its M7 bands
+and M6 tie sets from the macros it finds. The other tracks carry the block's own signals.
 
 The abstract obstructs M1 to M7 over the whole block, so the chip routes no wire across a tile.
 Chip nets reach the pins from outside the die edge. The supply comes from the bumps above the M7
@@ -443,11 +502,13 @@ The macros (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_64x64``) have
 Liberty view, used at every corner. The SDC derates their arcs late by 50% and early by 10%
 (abg_tile specification, SRAM derate). Every figure that rests on a macro arc or on a macro's pin
 capacitance is an estimate: the slack of paths to and from the macros, and the clock arrival at
-the macro clock pins. The latest pin of the insertion table above is a register's, not a
-macro's, in both releases. Sign-off counts each macro's power as the specification's figure for the
-macro added to the macro's Liberty power at the workload's activity (Physical design,
-Derivation). Every port is registered at the pin, so the timing models' port arcs cross no
-macro.
+the macro clock pins. In release 1.5 the latest pin of the insertion table at SS is a Q macro's
+clock pin, 0.3 ps after the latest register (284.3 ps from the pin, ``make clock-skew`` on
+route_r19), so that figure rests on the macro's pin capacitance. At TT and FF, and in release 1.4
+at every corner, the latest pin is a register's. Sign-off counts each macro's power as the
+specification's figure for the macro added to the macro's Liberty power at the workload's
+activity (Physical design, Derivation). Every port is registered at the pin, so the timing
+models' port arcs cross no macro.
 
 Placing 64 tiles
 ----------------
@@ -457,18 +518,17 @@ and each port group faces its partner: the engine to the north, the load sender 
 drain receiver to the east and the register network and the spine to the south. Every edge
 carries pins and the chip routes no wire across a tile, so tiles do not abut each other, and each
 edge needs room for the chip's routes to its pins. On the west and east edges the pins lie
-between y = 3.2 and 59.3 um in release 1.4 (3.3 and 78.7 um in release 1.3) and the rest of the
-edge is free.
+between y = 3.2 and 59.3 um and the rest of the edge is free.
 
 The bumps are fixed by the block's grid, so a tile's origin must sit on the chip's 40 um bump
 lattice with VDD on its even sites. A shift by one bump pitch in one direction swaps VDD and VSS,
 so tiles in a row stand a multiple of 80 um apart, unless neighbours are also shifted by 40 um in
-the other direction. In a plain row both releases take an east-west pitch of 320 um, which leaves
-a channel of 52.160 um between compact tiles (25.808 um in release 1.3), and a north-south pitch of
-240 um (gaps of 49.920 and 30.480 um). Only the compact tile fits a pitch of 280 um east-west, with
-neighbours 40 um apart north-south (a channel of 12.160 um), or of 200 um north-south, with rows
-40 um apart east-west (a gap of 9.920 um). Whether those channels hold the load, drain and
-register routes is the chip's to judge; no such placement was routed.
+the other direction. A plain row takes an east-west pitch of 320 um, which leaves a channel of
+52.160 um between tiles, and a north-south pitch of 240 um, which leaves a gap of 49.920 um. The
+tile also fits a pitch of 280 um east-west, with neighbours 40 um apart north-south (a channel of
+12.160 um), or of 200 um north-south, with rows 40 um apart east-west (a gap of 9.920 um). Whether
+those channels hold the load, drain and register routes is the chip's to judge. No such placement
+was routed.
 
 Seven-layer stack
 -----------------
@@ -481,8 +541,8 @@ any folder::
 
 ``KIT`` defaults to ``$FLOW_HOME/platforms/asap7``. The script deletes ``DIR/asap7`` if it exists
 and writes an ORFS platform folder there, whose technology LEF gives V1 the deck's corner rule
-(below). Release 1.4 routes with it from the start. Release 1.3's frozen stages were built with the
-kit's V1 rule, which ``--v1-rule kit`` writes; no new block should use it.
+(below). Releases 1.4 and 1.5 route with it from the start. ``--v1-rule kit`` writes the kit's V1
+rule instead, with which release 1.3's frozen stages were built. No new block should use it.
 
 .. list-table::
    :header-rows: 1
@@ -525,9 +585,9 @@ exactly with its own, and ``tests/cases/v1_corner`` shows the difference on a sm
 The script fails when the kit is missing or when a generated file still names a removed layer.
 A block uses the stack by setting ``PLATFORM_DIR`` to ``DIR/asap7`` in its ORFS configuration and
 reading ``lef/asap7_tech_7m.lef`` in its own stages. ``make stack`` generates the default
-folder into ``build/stack``. A copy of the script of release 1.3 run outside the checkout, with an
-empty environment and only ``--kit`` and ``--out``, wrote the same files as the make target of
-that release apart from the two absolute paths in ``KLayout/asap7.lyt``.
+folder into ``build/stack``. The script is unchanged since release 1.3. A copy of it run outside
+the checkout of that release, with an empty environment and only ``--kit`` and ``--out``, wrote
+the same files as the make target apart from the two absolute paths in ``KLayout/asap7.lyt``.
 
 Rebuilding the views
 --------------------
@@ -543,9 +603,9 @@ From a clean checkout, with the tools named in the README installed and ``FLOW_H
 ``make views`` generates the stack and runs synthesis, every stage of the flow, the GDS, the three
 timing models, the three SPEF files and the two SDC files. ``make views-check`` reads them back and
 ``make views-check-cases`` shows each read-back failing on its bad input. ``make signoff`` builds
-the same views and runs the sign-off command and the project's own checks on them. In route_r16,
-on 15 cores at 8 threads beside other runs, the flow took 81 minutes from an empty build folder to
-the views; detailed routing took 1,373 s at 10.7 GB and the timing ECO stage 844 s at 14.4
-GB.
-Release 1.3 builds its views from its tag the same way; route_r13 took 9,936 s for the frozen
-stages and 7,470 s for the ECO, its views and ``make signoff``.
+the same views and runs the sign-off command and the project's own checks on them. In route_r19,
+on 15 cores at 8 threads beside other runs, the flow took 153 minutes from an empty build folder
+to the views. Global routing took 2,595 s, detailed routing 1,947 s at 11.0 GB and the timing ECO
+stage 1,734 s at 14.8 GB. Release 1.4 builds its views from its tag the same way, and route_r16
+took 81 minutes, with 1,373 s at 10.7 GB for detailed routing and 844 s at 14.4 GB for the timing
+ECO stage.
