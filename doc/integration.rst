@@ -7,19 +7,19 @@ engine on the north edge, the load port is on the west edge, the drain on the ea
 register port on the south edge. The ports and registers are specified in the interface
 specification (abg_tile interface).
 
-These notes describe release 1.5, the 1 GHz speed grade, which is the released design, and give
-release 1.4's figures beside it where they differ. Release 1.5 is release 1.4's compact tile with
-``clk`` at 1.000 ns in place of 1.111 ns (1 GHz speed grade). It keeps release 1.4's function,
-ports, modes, register map, outline, pin layers and edges and bump lattice. It adds an abort guard
-to ``ld_ready`` and ``dp_ready`` (Resets), and its shift mode times the change of ``scan_en``
-(Clocks). Release 1.4 builds from its tag ``v1.4``.
+These notes describe the main line, the 1 GHz speed grade, and give release 1.4's figures beside it
+where they differ. The speed grade is release 1.4's compact tile with ``clk`` at 1.000 ns in place
+of 1.111 ns. It is signed off and not released; release 1.4 is the released design. It keeps
+release 1.4's function, ports, modes, register map, outline, pin layers and edges and bump lattice.
+It adds an abort guard to ``ld_ready`` and ``dp_ready`` (Resets), and its shift mode times the
+change of ``scan_en`` (Clocks). Release 1.4 builds from its tag ``v1.4``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * -
-     - release 1.5 (1 GHz speed grade)
+     - speed grade (1 GHz, main line)
      - release 1.4 (compact outline)
    * - builds from
      - the main line (route_r19, commit 3ae5bde)
@@ -37,7 +37,7 @@ to ``ld_ready`` and ``dp_ready`` (Resets), and its shift mode times the change o
      - 486,948 um
      - 484,944 um
    * - sign-off
-     - SIGNOFF PASS (signoff_r13) and ``--release`` PASS (release record release_1_5)
+     - SIGNOFF PASS (signoff_r13) and ``--release`` PASS (run record route_r19)
      - SIGNOFF PASS (signoff_r10) and ``--release`` PASS (release record release_1_4)
    * - setup, hold
      - +19.3 ps (SS), +5.9 ps (FF)
@@ -55,11 +55,11 @@ to ``ld_ready`` and ``dp_ready`` (Resets), and its shift mode times the change o
      - 0, routed with V1's corner rule from the start
      - the same
 
-Release 1.5 was built by one ``make signoff`` from a clean checkout of commit 3ae5bde into an
+The speed grade was built by one ``make signoff`` from a clean checkout of commit 3ae5bde into an
 empty build folder (route_r19) and judged on ``signoff/abg_tile_1ghz.toml``, which gave SIGNOFF
-PASS (signoff_r13), and ``signoff run --release`` on the same views passed too (release record
-release_1_5). The project checks passed on route_r19's final database, the grid share by hand
-(release record release_1_5, Full run).
+PASS (signoff_r13), and ``signoff run --release`` on the same views passed too (run record
+route_r19). The project checks passed on route_r19's final database, the grid share by hand
+(run record route_r19, Full run).
 Release 1.4 was built in the same way (route_r16) and judged on ``signoff/abg_tile_compact.toml``,
 which gave SIGNOFF PASS (signoff_r10) with every project check passing, and ``signoff run
 --release`` on the same views passed too. ``signoff/pending`` is empty in both.
@@ -149,9 +149,9 @@ command line (``VIEWS_DIR``, or each check's own variables in ``mk/views.mk``).
        ``func``, typical with ``func`` and fast with ``shift``, so each SPEF and each SDC is read
        once
 
-On release 1.5's views (route_r19), every read-back passes (``make signoff`` of that run). The
+On the speed grade's views (route_r19), every read-back passes (``make signoff`` of that run). The
 abstract has 490 signal pins and 147 M7 supply straps (release 1.4: 148, route_r16), and each
-model times 487 data pins in both releases. The netlist has 96,597 instances (release 1.4: 95,791),
+model times 487 data pins in both designs. The netlist has 96,597 instances (release 1.4: 95,791),
 and 167 drivers without a load have no parasitics (release 1.4: 175).
 
 ``make views-check-cases`` runs each read-back on a small good input, which must pass, and on a
@@ -167,7 +167,7 @@ its layer (M4 rows and M5 columns at 0.012 um plus a multiple of 0.048 um). The 
 are spread evenly over their span in the dictionary order of their names, from south to north on
 the west and east edges and from west to east on the north and south edges. The spans below are
 measured between pin centres in the abstract of route_r19. Every span is the same in route_r16's
-abstract (release 1.4), because both releases have the same outline, macro placement and pin
+abstract (release 1.4), because both designs have the same outline, macro placement and pin
 scripts. The pin scripts place each group from the macros and the core's corners that they find,
 so the groups keep their edges and order.
 
@@ -233,7 +233,7 @@ from the input of the modelled driver as well. The specification's limits of 350
 apply at SS.
 
 The table gives the figures of ``make clock-report CLOCK_REPORT_CORNER=SS`` (then TT and FF) on
-each release's final database with its final SPEF: route_r19 for release 1.5 and route_r16 for
+each design's final database with its final SPEF: route_r19 for the speed grade and route_r16 for
 release 1.4.
 
 .. list-table::
@@ -241,9 +241,9 @@ release 1.4.
    :widths: 10 30 30 15 15
 
    * - corner
-     - latest clock pin from the pin (from the driver's input), release 1.5
+     - latest clock pin from the pin (from the driver's input), speed grade
      - release 1.4
-     - earliest pin from the pin, skew, release 1.5
+     - earliest pin from the pin, skew, speed grade
      - release 1.4
    * - SS
      - 284.6 ps (305.2 ps), ``g_lane[1].lane_group/g_half[0].q_ram/ram/clk``
@@ -273,8 +273,8 @@ pins, with the SDC's derates and its driving cell on the clock port. They theref
 the input of the modelled driver, and the advance at the pin is smaller by the driver's delay
 (20.6 ps at SS). The timing models are written without the SDC's driving cells and count their
 arcs from the clock pins, so they include the tree and not the spine's last buffer. Read with the
-block's own SDC and a clock that reaches the pin without that advance, the slow model of release
-1.5 gives a setup slack of -147.6 ps and a hold slack of -170.3 ps at its ports (the Liberty
+block's own SDC and a clock that reaches the pin without that advance, the slow model of the
+speed grade gives a setup slack of -147.6 ps and a hold slack of -170.3 ps at its ports (the Liberty
 read-back of ``make views-check`` on route_r19). Release 1.4's slow model gives -66.1 and -178.8
 ps (route_r16).
 
@@ -459,18 +459,18 @@ the tag ``v1.4``). The feed points differ between the releases because the M7 st
      - VSS
      - VDD
 
-Release 1.5 draws 150.2 mW at 1 GHz with the sustained workload's activity at SS (signoff_r13),
+The speed grade draws 150.2 mW at 1 GHz with the sustained workload's activity at SS (signoff_r13),
 238 mA a rail at 0.63 V, or about 13 mA a VDD bump and 14 mA a VSS bump on average. Release 1.4
 draws 135.1 mW at 1.111 ns (signoff_r10). Of the 150.2 mW, the macros take 112.3 mW (release 1.4:
 101.5), the clock network 10.2 mW (9.2), the rest of the logic 27.7 mW (24.5), and leakage, inside
 those groups, 4.7 mW (4.5). A pass of 8,192 cycles takes 1.230 uJ in both releases. Macro power
-rests partly on the specification's stated figure per macro, scaled to 1 GHz for release 1.5, so
+rests partly on the specification's stated figure per macro, scaled to 1 GHz for the speed grade, so
 the current is an estimate.
 
 The block's limit on static IR drop is 3% of 0.63 V (18.9 mV) on each rail, measured from the
 bumps as ideal sources. In a hierarchy the drops of the levels add, so the drop above the bumps
 (package and bumps) and the block's own drop together must stay within the chip's budget for a
-cell. Release 1.5 (signoff_r13) drops 2.76% (17.4 mV) on VDD, at the Q macro of lane group 3's
+cell. The speed grade (signoff_r13) drops 2.76% (17.4 mV) on VDD, at the Q macro of lane group 3's
 half 1, and 2.58% (16.3 mV) on VSS, at the Q macro of lane group 2's half 0. Release 1.4
 (signoff_r10) drops 2.79% (17.6 mV) on VDD, at the LSE/D register file, and 2.33% (14.7 mV) on
 VSS, at a Q macro of lane group 2. The worst VDD point left the register file because the speed
@@ -485,7 +485,7 @@ Routing over the block
 The block's grid has M1 follow-pin rails, M7 straps 0.544 um wide with VDD and VSS alternating
 at a pitch of 2 to 5 um a net, and up to three sets of M6 tie straps 0.288 um wide, each
 alternating every 2.43 um, which also run over the SRAMs. Each of the three VDD straps over the
-LSE/D register file has a second VDD strap 0.7 um east of it. In release 1.5 the grid takes 39.7%
+LSE/D register file has a second VDD strap 0.7 um east of it. In the speed grade the grid takes 39.7%
 of the M6 and 39.7% of the M7 track length inside the core, the M6 pads of the via stacks counted,
 against the specification's 40% (``scripts/grid_share.py`` on route_r19's final database). Release
 1.4 takes 39.7% and 39.8% (route_r16, ``make grid-share``). The grid script places its M7 bands
@@ -502,7 +502,7 @@ The macros (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_64x64``) have
 Liberty view, used at every corner. The SDC derates their arcs late by 50% and early by 10%
 (abg_tile specification, SRAM derate). Every figure that rests on a macro arc or on a macro's pin
 capacitance is an estimate: the slack of paths to and from the macros, and the clock arrival at
-the macro clock pins. In release 1.5 the latest pin of the insertion table at SS is a Q macro's
+the macro clock pins. In the speed grade the latest pin of the insertion table at SS is a Q macro's
 clock pin, 0.3 ps after the latest register (284.3 ps from the pin, ``make clock-skew`` on
 route_r19), so that figure rests on the macro's pin capacitance. At TT and FF, and in release 1.4
 at every corner, the latest pin is a register's. Sign-off counts each macro's power as the
@@ -541,8 +541,9 @@ any folder::
 
 ``KIT`` defaults to ``$FLOW_HOME/platforms/asap7``. The script deletes ``DIR/asap7`` if it exists
 and writes an ORFS platform folder there, whose technology LEF gives V1 the deck's corner rule
-(below). Releases 1.4 and 1.5 route with it from the start. ``--v1-rule kit`` writes the kit's V1
-rule instead, with which release 1.3's frozen stages were built. No new block should use it.
+(below). Release 1.4 and the speed grade route with it from the start. ``--v1-rule kit`` writes the
+kit's V1 rule instead, with which release 1.3's frozen stages were built. No new block should use
+it.
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,8 @@ stated ones scaled to 1 GHz (2.78, 1.67 and 1.12 mW). Its limits are
 Release 1.4 builds from its tag (``v1.4``).
 
 This document gives what the shorter period changes and the figures that the plan was checked
-with before the release run. The run records are ``runs/timing_r1.rst`` and
-``runs/release_1_5.rst``.
+with before the full run. The run records are ``runs/timing_r1.rst``, ``runs/route_r18.rst``
+and ``runs/route_r19.rst``.
 
 Timing at 1.0 ns
 ----------------

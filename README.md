@@ -9,145 +9,101 @@ every pass into a per-position bias gradient dB, which the last pass streams out
 block in ASAP7 on a seven-layer stack (signals on M2 to M7), with 16 BF16 lanes and 23 SRAM
 macros.
 
-The main line builds the 1 GHz speed grade of release 1.4's compact tile, which is not signed
-off yet. Release 1.4 (900 MHz, tag `v1.4`) stays the released design and builds from its tag:
-`git checkout v1.4`, then `make signoff`. Its figures are under Targets and results.
+The main line is the 1 GHz speed grade: release 1.4's compact tile, outline and function with
+the core clock `clk` at 1.000 ns in place of 1.111 ns. It is signed off but not released: one
+`make signoff` from a clean checkout of commit 3ae5bde into an empty build folder (route_r19)
+gave SIGNOFF PASS on `signoff/abg_tile_1ghz.toml` (signoff_r13), and `signoff run --release` on
+the same views passed (`runs/route_r19.rst`). The release steps that remain are the drc draws
+beyond sign-off's own, the release record and the tag. Release 1.4 (900 MHz, tag `v1.4`) is the
+released design and builds from its tag.
 
-1 GHz speed grade
------------------
+![routed layout of the speed grade](runs/route_r19.png)
 
-![routed layout of the speed grade](runs/route_r18.png)
+The picture shows route_r19's final database: cells by unit, clock buffers in red and the 23
+macros in grey.
 
-The picture shows the speed grade after detailed routing and the first ECO round (route_r18,
-commit 8c1b2cf): cells by unit, clock buffers in red and the 23 macros in grey.
+Against release 1.4 the speed grade changes the following. The half selects have a copy for each
+lane and each reducer bank, the drain buffer and the skid FIFO are written on every push so that
+the ready inputs leave their write enables, and repair may use SLVT. The RTL no longer carries
+the constant and duplicated bits that synthesis used to remove, so the match with the RTL is a
+proof for them. The grid moves the M7 straps that fell on macro halos at row ends into the rows
+and doubles the VDD straps over the LSE/D register file. The plan is `doc/speed_grade.rst`, its
+review DR-71 to DR-87 in `doc/design_review.rst`.
 
-The speed grade keeps the function, ports, modes, memories, lanes and latencies of release 1.4,
-and runs the core clock `clk` at 1.000 ns in place of 1.111 ns, with the port budgets in ns as
-before and the macro powers for IR analysis scaled to 1 GHz (`signoff/abg_tile_1ghz.limits.toml`,
-`signoff/abg_tile_1ghz.toml`). Release 1.4's routed database misses 1.0 ns by 74 ps at SS, on the
-BF16 and FP32 arithmetic, the accumulate loop, the exponent unit and the ready inputs, and on no
-macro or control path (timing_r1, `runs/timing_r1.rst`). The speed grade fixes each class at its
-cause without a new pipeline stage: copies of the high-fanout half selects, the drain buffer and
-the skid FIFO written on every push so that the ready inputs leave their write enables, and SLVT
-where repair needs it. Its RTL no longer carries the constant and duplicated bits that synthesis
-used to remove, so that the match with the RTL is a proof for them, and `[[retimed]]` keeps only
-the chunk pipeline. The grid moves the M7 straps that fell on macro halos at row ends into the
-rows and doubles the VDD straps over the LSE/D register file. The plan is `doc/speed_grade.rst`,
-its review DR-71 to DR-87 in `doc/design_review.rst`.
-
-| target | limit | speed grade | run, commit |
-|---|---|---|---|
-| clock | 1 GHz (1.000 ns) in func | setup +15.8 ps at SS, hold +2.9 ps at FF; slack, clocks, sdc, constrained and exceptions PASS | signoff_r12 on route_r18, 8c1b2cf |
-| slew | the libraries' limits | FAIL: 32 pins at SS (49 at FF) on one tie net of lane group 3, 328.3 ps against 320 ps; the only failing check | signoff_r12 |
-| placed timing | within 5% of the period before the outline is fixed | -19.9 ps placed with an ideal clock, +3.7 ps after the tree and repair | route_r18, 8c1b2cf |
-| static IR drop | at most 3% per rail | VDD 2.80% (17.7 mV at a Q macro of lane group 3), VSS 2.60% (16.4 mV at the register file); release 1.4's grid at 1 GHz read VDD 3.06% (signoff_r11) | signoff_r12 |
-| power | reported | 151.2 mW on the sustained workload at 1 GHz: macros 112.3, clock 10.4, leakage 4.9 mW (release 1.4 at 900 MHz: 135.1, 101.5, 9.2, 4.5 mW); 1.24 uJ a pass of 8,192 cycles against 1.23 uJ | signoff_r12 |
-| clock insertion, skew | at most 350 ps from the pin, 80 ps | 304.6 ps, 42.1 ps (release 1.4's netlist: 293.2 ps, 43.0 ps) | route_r18 (`make clock-report`), route_r17 |
-| SLVT share | at most 35% | 9.7% of 99,982 cells (release 1.4's netlist: 12.0%) | route_r18, route_r17 (`make vt-share`) |
-| grid | at most 40% of M6 and M7 tracks | M6 39.3%, M7 39.5% | route_r18 (`make grid-share`) |
-| outline | 1.4:1 at 48%, die at most 54,000 um2 | 268.704 x 192.240 um, 51,656 um2 | synth_r12 |
-| match with the RTL | final netlist against the RTL | PASS; 582 of 32,680 compare points on random runs, all in the multipliers' products and the exponent unit (release 1.4: 597 of 32,796); `[[retimed]]` holds the chunk pipeline only | signoff_r12 |
-| function, equivalence, LVS, DRC | bench, coverage, mutants, gate-level runs, the other sign-off checks | PASS (one control mutant survives, as in release 1.4); 26 sign-off checks pass | signoff_r12 |
-
-One `make signoff` from a clean checkout (route_r18, commit 8c1b2cf) gave SIGNOFF FAIL on
-`signoff/abg_tile_1ghz.toml` (signoff_r12): 26 checks pass, among them slack at 1.0 ns, ir, rtl,
-equiv, drc and the clock checks, and electrical fails on the slew of one tie net. The speed grade
-is therefore not signed off, and no release run, drc seed draws or tag were made.
-
-What is open:
-
-- Slew on one tie net. A single `TIELOx1` in lane group 3 drives 125 loads in its low and high
-  adders, with 328.3 ps at SS against the Liberty limit of 320 ps (32 pins at SS, 49 at FF), and
-  design repair does not buffer a tie net. The cause is a synthesis regression of the speed
-  grade's RTL: with the sign-bit registers gone, Yosys stops its cross-module optimization
-  earlier, and the eight lane adders that take BF16 products keep the logic and 128 flops of the
-  product bits that are always zero (1,793 cells a lane adder against 1,405). Three `opt -hier`
-  passes after the fine synthesis give 83,450 cells and release 1.4's outline of 267.840 x
-  190.080 um in a trial synthesis; they are not in the flow yet, and the next full run takes them
-  (or a scripted tie split on the routed database).
-- The make target's own checks after sign-off (scan shift, reset, V1 pairs, views) did not run
-  before landing; `make clock-report`, `make vt-share` and `make grid-share` were run by hand.
-- DR-73 and DR-77: no formal proof of the FIFO conditions and no RTL-to-RTL equivalence with
-  release 1.4 were run; the benches and mutants cover them.
+The main line also mends two faults that release 1.4 carries (design review DR-88 and DR-89).
+After a reset, `ld_ready` and `dp_ready` stay low until their valid has been low at a `clk` edge,
+so a load or dP beat held through a reset is never taken into the next run. With release 1.4 a
+held beat is taken and every dS and dB of the next run is wrong, so a sender and an engine must
+drop valid at a reset there. The shift mode now times the change of `scan_en` at a capture,
+which no mode timed in release 1.4.
 
 Targets and results
 -------------------
 
-These are the figures of release 1.4, the released design. One `make signoff` from a clean
-checkout of commit 413bb91 into an empty build folder (route_r16) gave SIGNOFF PASS on
-`signoff/abg_tile_compact.toml` (signoff_r10, at the tag), and `signoff run --release` on the
-same views passed (`runs/release_1_4.rst`).
+Figures of the speed grade come from route_r19 and its sign-off signoff_r13, built from commit
+3ae5bde; those of release 1.4 from route_r16 and signoff_r10 (`runs/release_1_4.rst`). SS is
+0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
 
-Figures of release 1.4 come from route_r16 and its sign-off signoff_r10 (`runs/release_1_4.rst`);
-those of release 1.3 from route_r13 and signoff_r8 (`runs/release_1_3.rst`), both on the RTL of
-commit 3139f16. SS is 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
-
-| target | limit | release 1.4 (compact) | run | release 1.3 |
+| target | limit | speed grade (1 GHz) | run | release 1.4 (900 MHz) |
 |---|---|---|---|---|
-| clock | 900 MHz (1.111 ns) in func, 10 ns in shift | setup WNS +37.0 ps (func, SS) | signoff_r10 | +10.5 ps |
-| hold | no violation, 8 ps uncertainty | +5.7 ps (FF, a load register into a Q macro's write data) | signoff_r10 | +5.3 ps |
-| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions) | signoff_r10 | PASS |
-| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 32.4 ps at TT) | signoff_r10 | PASS (37.0 ps) |
-| slew, load and fanout | the libraries' and the SDC's limits | PASS | signoff_r10 | PASS |
-| function | bench, coverage, mutants, gate-level runs | PASS; one control mutant survives (listed below) | signoff_r10 | PASS, the same survivor |
-| equivalence | final netlist equals synthesis | PASS, 9,755 registers | signoff_r10 | PASS |
-| match with the RTL | final netlist against the RTL | PASS, with the registers that synthesis removes, merges or renumbers compared over random runs (listed below) | signoff_r10 | PASS |
-| routing check | no marker, open or short, with V1's corner rule | PASS, 0 rule violations | signoff_r10 | PASS |
-| DRC | no class beyond a stock block's | PASS on the default draw of 108 of 540 windows and on 24 further draws: 424 of 540 windows, no marker outside the stock classes | signoff_r10, drc_r5 | PASS, 499 of 630 windows |
-| V1 corner pairs | none under 23 nm on the whole die | 0, without any ECO | route_r16 (`make v1-pairs`) | 0 after the V1 ECO |
-| LVS | every pin on its net | PASS, no short | signoff_r10 | PASS |
-| static IR drop | at most 3% per rail | VDD 2.79% (17.6 mV, at the LSE/D register file), VSS 2.33% (14.7 mV) | signoff_r10 | VDD 2.58%, VSS 2.55% |
-| power | below release 1.3's 148.1 mW | 135.1 mW on the sustained workload | signoff_r10 | 148.1 mW |
-| clock insertion delay | at most 350 ps from the `clk` pin | 291.4 ps at SS with the final SPEF (312.0 ps from the input of the port's modelled driver) | route_r16 (`make clock-report`) | 319.1 ps |
-| clock skew | at most 80 ps | 42.2 ps | route_r16 (`make clock-report`) | 45.0 ps |
-| SLVT share | at most 35% of cells | 4.2% of 95,768 cells | route_r16 (`make vt-share`) | 34.0% of 142,703 |
-| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 267.840 x 190.080 um (1.409:1), 49.4% placed before repair, 50,911 um2 | synth_r10, route_r16 (`make check-floorplan`) | 294.192 x 209.520 um, 61,639 um2 |
-| global route | no overflow | no overflow after one repair round, setup +17.7 ps | route_r16 | no overflow (grt_r19) |
-| detailed route | no marker | 0 router markers, 0 antenna violations, 484,944 um of wire | route_r16 | 0 markers, 783,452 um |
-| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.8% of track length, via pads counted | route_r16 (`make grid-share`) | 39.7%, 39.7% |
-| no shapes on M8, M9 or their vias | none | none in the GDS | route_r16 (`make gds-layers`) | none |
-| scan | eight chains, shift through every chain | PASS, 8 chains, 9,721 flops, 0 mismatches on the final netlist | route_r16 (`make scan-shift`) | PASS, 9,936 flops |
-| reset | no control output unknown after reset | PASS, 322 checks | route_r16 (`make reset-xcheck`, RTL only) | PASS |
-| throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | signoff_r10 | the same |
-| dS latency | at most 10 cycles | 8 cycles from the first dP beat | signoff_r10 | the same |
+| clock | 1 GHz (1.000 ns) in func, 10 ns in shift | setup WNS +19.3 ps (func, SS); `scan_en` in shift +2.43 ns | signoff_r13 | +37.0 ps at 1.111 ns |
+| hold | no violation, 8 ps uncertainty | +5.9 ps (FF, the sequencer's Q address into a Q macro); `scan_en` in shift +32.5 ps | signoff_r13, `make port-figures` | +5.7 ps |
+| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions); port skew 18.8 ps | signoff_r13 | PASS |
+| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 42.0 ps at TT) | signoff_r13 | PASS (32.4 ps) |
+| slew, load and fanout | the libraries' and the SDC's limits | PASS (worst data slew 272.4 ps at SS against 320 ps) | signoff_r13 | PASS |
+| function | bench, coverage, mutants, gate-level runs | PASS; two control mutants survive sign-off's runs, one of which `make directed` kills (listed below) | signoff_r13 | PASS, one survivor |
+| resets | no beat of an aborted run taken into the next | PASS, 5 runs that fail on the RTL without the abort guards | route_r19 (`make directed`) | not met (a held beat is taken) |
+| equivalence | final netlist equals synthesis | PASS, 9,774 registers | signoff_r13 | PASS |
+| match with the RTL | final netlist against the RTL | PASS; 610 of 32,308 compare points rest on random runs, all in the multipliers' products and the exponent unit | signoff_r13 | PASS, 597 of 32,796 |
+| routing check | no marker, open or short, with V1's corner rule | PASS, 0 rule violations | signoff_r13 | PASS |
+| DRC | no class beyond a stock block's | PASS, 108 of 540 windows drawn | signoff_r13 | PASS, 424 of 540 windows |
+| V1 corner pairs | none under 23 nm on the whole die | 0 | route_r19 (`make v1-pairs`) | 0 |
+| LVS | every pin on its net | PASS, no short | signoff_r13 | PASS |
+| static IR drop | at most 3% per rail | VDD 2.76% (17.4 mV, at a Q macro of lane group 3), VSS 2.58% (16.3 mV, at a Q macro of lane group 2) | signoff_r13 | VDD 2.79% (at the register file), VSS 2.33% |
+| power | reported | 150.2 mW on the sustained workload: macros 112.3, clock 10.2, leakage 4.7 mW; 1.230 uJ a pass of 8,192 cycles | signoff_r13 | 135.1 mW, 1.230 uJ a pass |
+| clock insertion delay | at most 350 ps from the `clk` pin | 284.6 ps at SS with the final SPEF (305.2 ps from the input of the port's modelled driver) | route_r19 (`make clock-report`) | 291.4 ps |
+| clock skew | at most 80 ps | 38.8 ps | route_r19 (`make clock-report`) | 42.2 ps |
+| SLVT share | at most 35% of cells | 8.9% of 96,574 cells | route_r19 (`make vt-share`) | 4.2% |
+| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 267.840 x 190.080 um (1.409:1), 49.4% placed before repair, 50,911 um2 | synth_r13, route_r19 (`make check-floorplan`) | the same |
+| global route | no overflow | no overflow, setup -9.4 ps after three repair rounds | route_r19 | +17.7 ps after one round |
+| detailed route | no marker | 0 router markers, 486,948 um of wire | route_r19 | 0 markers, 484,944 um |
+| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% | route_r19 (`scripts/grid_share.py`) | 39.7%, 39.8% |
+| no shapes on M8, M9 or their vias | none | none in the GDS | route_r19 (`make gds-layers`) | none |
+| scan | eight chains, shift through every chain | PASS, 8 chains, 9,740 flops, 0 mismatches on the final netlist | route_r19 (`make scan-shift`) | PASS, 9,721 flops |
+| reset | no control output unknown after reset | PASS, 322 checks | route_r19 (`make reset-xcheck`, RTL only) | PASS |
+| throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | signoff_r13 | the same |
+| dS latency | at most 10 cycles | 8 cycles from the first dP beat | signoff_r13 | the same |
 | accumulator read to write-back | at most 6 cycles | 5 cycles | `tests/unit/reducer_tb.sv` | the same |
-| cells | about 50,000 (estimate) | 83,883 at synthesis (10,533 um2), 95,768 placed (12,925 um2) | synth_r10, signoff_r10 | 133,653 (15,607 um2), 142,703 placed (17,711 um2) |
+| cells | about 50,000 (estimate) | 83,561 at synthesis (10,186 um2), 96,574 placed (13,040 um2) | synth_r13, signoff_r13 | 83,883, 95,768 placed |
 
-Power on the sustained workload at SS (signoff_r10 against signoff_r8): macros 101.5 mW in both
-(the stated figure per macro and Liberty's), clock network 9.2 mW against 9.7, the rest of the
-logic 24.5 mW against 36.9, leakage (inside the groups above) 4.5 mW against 6.8. The tile draws
-13.0 mW less, 8.8%, and the logic without the clock a third less.
+Power on the sustained workload at SS (signoff_r13 against signoff_r10): macros 112.3 mW against
+101.5 (the stated figures, scaled to 1 GHz in the speed grade's limits), clock network 10.2 mW
+against 9.2, the rest of the logic 27.7 mW against 24.5, leakage (inside the groups above) 4.7 mW
+against 4.5. Per pass the tile uses the same energy as release 1.4.
 
 Known weaknesses:
 
-- VDD drops 2.79% at the LSE/D register file, 0.21 points under the limit and 0.21 points more
-  than release 1.3's worst VDD figure. The cause is the outline: release 1.3's register file lay
-  in the landing square of a VDD bump, and the compact die's bump lattice leaves it about 14 um
-  from the (220, 60) um square. The review of the plan (DR-64) proposed VDD straps between the file
-  and that square if its drop exceeded 15.6 mV; they were not added, since M6 is at 39.7% of its
-  tracks against the 40% limit and no run has judged them.
-- The match with the RTL rests in part on sign-off's random runs. The compact synthesis removes
-  registers whose D input is constant (the sign bits of P, the exponent unit's low product bit
-  13), merges the LSE subtracter's eight special-value exponent bits into one register and
-  renumbers the probability queue's words without their sign bits. These are listed under
-  `[[retimed]]` in `signoff/abg_tile_compact.toml` with their reasons, and what they feed is
-  compared over 64 random runs from reset instead of by proof. The equivalence of the final
-  netlist with the synthesized one is proved in full.
-- Hold has 5.7 ps at FF, on a load register's path into a Q macro's write data.
-- Sign-off's figure `clock_skew_ns` is the spread of the mean clock arrival (the mean of the
-  early and the late arrival, with the SDC's derates) over the register clock pins of `clk`:
-  `make clock-skew` on route_r16's final database and SPEF at SS reads 36.154 ps as
-  "mean - mean, registers", which equals sign-off's 0.036154 ns (signoff_r10). Release 1.3's
-  sign-off recorded 79.8 ps where the same spread read 39.0 ps on route_r13; release 1.3's
-  database was not rebuilt in this release to look for the difference again, so that figure stays
-  unexplained.
-- Sign-off's drc draws 108 of the die's 540 windows a run, and its draw favours windows that hold
-  more signal wire, so windows over the macros and along the edges are seldom drawn.
-  25 draws covered 424 of the 540 windows of release 1.4's GDS, and seeds 0 to 77 reach only 450;
-  of the 116 windows not drawn, 72 lie more than half over a macro (`runs/release_1_4.rst`).
-  Release 1.3's GDS was not rebuilt in this release, so its draws stay at 499 of 630 windows.
-- One mutant survives: bias macro 1 read on every bias read. The extra read lands in a register
-  that is never selected while it holds the wrong word, so no legal input shows it at an output.
+- Setup has 19.3 ps at SS and hold 5.9 ps at FF. The global-route stage ended at -9.4 ps after
+  three repair rounds, and the routed extraction closed it, as in route_r18.
+- IR drop is 2.76% on VDD and 2.58% on VSS, 0.24 and 0.42 points under the limit, at Q macros of
+  lane groups 3 and 2.
+- The match with the RTL rests in part on sign-off's random runs: 610 of 32,308 compare points,
+  in the BF16 multipliers' products and the exponent unit, and what the chunk pipeline under
+  `[[retimed]]` feeds. The equivalence of the final netlist with the synthesized one is proved in
+  full.
+- Two control mutants survive sign-off's mutant runs. Bias macro 1 read on every bias read lands
+  in a register that is never selected while it holds the wrong word, so no legal input shows it.
+  The load port's abort guard stuck at 0 is not seen by the top-level bench, whose agents drop
+  valid in a reset; `make directed` fails four of its five runs on it.
+- The abort guards leave one case to the neighbours. A beat first offered after the port's valid
+  has been low at an edge in abort counts into the next run, so a sender or an engine that has
+  not yet learned of the abort must not offer a further beat of the aborted run.
+- `scan_en` reaches 10,239 pins through about 25 repeaters, 2.32 ns from the pin at SS, and the
+  setup of its change into `reg_clk`'s domain is timed through the clock crossing's bound of one
+  shift period, since the SDC times the two clocks as unrelated.
+- Sign-off's drc draws 108 of the die's 540 windows a run and favours windows with more signal
+  wire. The speed grade's GDS has had sign-off's draw only; the further seeds
+  that release 1.4 drew (424 of 540 windows in all) have not been run on it.
 - The bank read-to-write-back bound is checked only by the reducer's unit bench, since it is not
   visible at the block's ports.
 - The kit's fast SIMPLE_RVT Liberty has XOR, XNOR and half-adder arcs that differ from the slow
@@ -156,14 +112,19 @@ Known weaknesses:
   derate, so those paths are estimates. Macro power is Liberty's and the stated figure per macro.
 - The tile is placed on the chip's 40 um bump lattice, so rows of tiles stand a multiple of 80 um
   apart unless neighbouring rows are offset by 40 um (Integration notes, Placing 64 tiles).
-- The figures of release 1.4 are those of route_r16 and signoff_r10, built from commit 413bb91;
-  the commits after it change records and documents only.
+- DR-73 and DR-77 stay open: there is no formal proof of the FIFO conditions and no RTL-to-RTL
+  equivalence with release 1.4. The benches and mutants cover them.
+- The figures of the speed grade are those of route_r19 and signoff_r13, built from commit
+  3ae5bde; the commits after it change records, documents and project scripts only.
 
 Releases
 --------
 
-The main line builds the 1 GHz speed grade (release 1.5 once signed off), described above and in
-`doc/speed_grade.rst`; `make views` builds its hand-off views.
+The main line is the 1 GHz speed grade, described above and in `doc/speed_grade.rst`, with the
+abort guards of the readies and the shift mode's timing of `scan_en`; it is signed off and not
+released. `make signoff` builds and judges it, and `make views` builds its hand-off views
+(`runs/route_r19.rst`). Its first full run, route_r18, failed sign-off on the slew of one tie
+net (`runs/route_r18.rst`).
 
 Release 1.4 (tag `v1.4`) is the compact outline: the netlist of the project's own synthesis
 script (synth_r10), a new outline, floorplan, grid, bumps and clock tree fitted to it, routed with
@@ -231,8 +192,9 @@ is the project's sign-off. `build/` holds every result and can be deleted.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the bump-file check, the view read-back cases and the V1 corner case |
+| `make ci` | the test command: model checks, unit benches, the directed reset test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the bump-file check, the view read-back cases and the V1 corner case |
 | `make model`, `make unit`, `make bench` | the reference model's checks, the unit benches, the top-level testbench |
+| `make directed` | the directed top-level test of load and dP beats held through `rst_n` alone and `reg_rst_n` alone (`tests/directed/reset_beat_tb.sv`), five runs |
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | the speed grade's flow to placement, routing, the timing ECO stage, the final database and its GDS |
 | `make views` | the hand-off views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) |
 | `make v1-pairs`, `make v1-corner-cases` | the V1 pairs under 23 nm on the final database, and the V1 corner case with each stack (it must fail with the kit's rule) |
@@ -242,6 +204,7 @@ is the project's sign-off. `build/` holds every result and can be deleted.
 | `make clock-report`, `make clock-path`, `make clock-report-cases` | the insertion delay from the `clk` pin and the skew of `clk` at SS (limits 350 and 80 ps), the latest branch stage by stage, and the report on a bad constraint file, which must fail |
 | `make clock-net-table`, `make clock-net-table-cases` | every trunk and tree net as placed against as routed (length by layer, cuts, extracted R and C), flagged where it leaves M6 and M7 or runs long, and its cases |
 | `make ir-estimate` | the static IR drop of one supply net (`IR_ESTIMATE_NET`) on the clock tree database, fed at the M7 pins, to compare clock trees before routing; no limit is applied (`runs/ir_r1.rst`) |
+| `make port-figures`, `make port-figures-cases` | the delay from each reset pin to the ready that it drops (through the synchronizer's clear) at SS and FF, and the timing of a change of `scan_en` in the shift mode, on the final database; and six bad inputs, each of which must fail |
 | `make clock-skew` | the clock arrivals of `clk` on the final database and SPEF at one corner: mean arrival, spreads of late and early arrivals, and OpenSTA's `report_clock_skew`; no limit is applied |
 
 `.ci/run` installs what is missing and runs `make ci`.
