@@ -58,11 +58,12 @@ change of ``scan_en`` (Clocks). Release 1.4 builds from its tag ``v1.4``.
 The speed grade was built by one ``make signoff`` from a clean checkout of commit 3ae5bde into an
 empty build folder (route_r19) and judged on ``signoff/abg_tile_1ghz.toml``, which gave SIGNOFF
 PASS (signoff_r13), and ``signoff run --release`` on the same views passed too (run record
-route_r19). The project checks passed on route_r19's final database, the grid share by hand
-(run record route_r19, Full run).
-Release 1.4 was built in the same way (route_r16) and judged on ``signoff/abg_tile_compact.toml``,
-which gave SIGNOFF PASS (signoff_r10) with every project check passing, and ``signoff run
---release`` on the same views passed too. ``signoff/pending`` is empty in both.
+route_r19). The project checks passed on route_r19's final database, the grid share by hand, and
+all of them on route_r20, the same build from commit f418115 on another machine, which gave
+route_r19's figures at every stage (run record route_r19). Release 1.4 was built in the same way
+(route_r16) and judged on ``signoff/abg_tile_compact.toml``, which gave SIGNOFF PASS (signoff_r10)
+with every project check passing, and ``signoff run --release`` on the same views passed too.
+``signoff/pending`` is empty in both.
 
 Release 1.3, the larger outline that release 1.4 replaced (61,639 um2), builds from the tag
 ``v1.3``, and its figures are in its release record (release_1_3).
@@ -482,14 +483,15 @@ relied on.
 Routing over the block
 ----------------------
 
-The block's grid has M1 follow-pin rails, M7 straps 0.544 um wide with VDD and VSS alternating
-at a pitch of 2 to 5 um a net, and up to three sets of M6 tie straps 0.288 um wide, each
-alternating every 2.43 um, which also run over the SRAMs. Each of the three VDD straps over the
-LSE/D register file has a second VDD strap 0.7 um east of it. In the speed grade the grid takes 39.7%
-of the M6 and 39.7% of the M7 track length inside the core, the M6 pads of the via stacks counted,
-against the specification's 40% (``scripts/grid_share.py`` on route_r19's final database). Release
-1.4 takes 39.7% and 39.8% (route_r16, ``make grid-share``). The grid script places its M7 bands
-and M6 tie sets from the macros it finds. The other tracks carry the block's own signals.
+The block's grid has M1 follow-pin rails, M7 straps 0.544 um wide with VDD and VSS alternating at a
+pitch of 2 to 5 um a net, and up to three sets of M6 tie straps 0.288 um wide, each alternating
+every 2.43 um, which also run over the SRAMs. Each of the three VDD straps over the LSE/D register
+file has a second VDD strap 0.7 um east of it. In the speed grade the grid takes 39.7% of the M6
+and 39.7% of the M7 track length inside the core, the M6 pads of the via stacks counted, against
+the specification's 40% (``scripts/grid_share.py`` on route_r19's final database, ``make
+grid-share`` on route_r20's). Release 1.4 takes 39.7% and 39.8% (route_r16, ``make grid-share``).
+The grid script places its M7 bands and M6 tie sets from the macros it finds. The other tracks
+carry the block's own signals.
 
 The abstract obstructs M1 to M7 over the whole block, so the chip routes no wire across a tile.
 Chip nets reach the pins from outside the die edge. The supply comes from the bumps above the M7

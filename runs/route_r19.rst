@@ -103,6 +103,32 @@ inputs, which was not compared with route_r19's own placement. The databases of 
    port_figures: scan_enable scan_en shift hold FF worst_slack 32.5 ps
    port_figures: scan_enable scan_en shift earliest FF from_pin 71.2 ps
 
+Rebuild on another machine (route_r20)
+--------------------------------------
+
+The build folder of route_r19 was lost with its machine. A fresh clone of commit f418115, whose
+design, constraint and flow files are those of 3ae5bde, ran into an empty build folder on another
+machine of the same kind:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_ARGS="-j 7"
+
+Every stage gave route_r19's figure: 83,561 cells at synthesis, -42.2 ps after 3_resized, -6.0 ps
+and SLVT 6.30% after repair, -18.1, -16.6 and -9.4 ps after the three global-route repair rounds,
++19.3 ps and hold +2.9 ps routed with 0 markers, and one ECO round of 2 hold buffers to +19.3 and
++5.9 ps. The stages took 15,617 s and the views were written 4 h 35 min after the start, against
+2 h 33 min for route_r19: this machine ran the single-threaded repair of 4_2_repair in 2,248 s
+against 1,042 s, and 5_1_grt in 4,285 s against 2,595 s.
+
+The project checks of ``make signoff`` were run with the same targets, arguments and thread count
+beside the sign-off command, on route_r20's own final files, and all passed: the directed reset
+test (5 runs), scan shift (8 chains, 9,740 flops, 1,419 shift cycles), the reset check (322
+checks), the clock report (284.6 ps from the pin at SS, skew 38.8 ps), the SLVT share (8.9% of
+96,574 cells), the floorplan check, the grid share (M6 39.7%, M7 39.7%), the GDS layers, every
+view read-back and the V1 pair check (0 pairs under 23 nm). ``make port-figures`` gave the figures
+of route_r19 above to 0.1 ps. The sign-off command on route_r20's views gave SIGNOFF PASS (signoff_r14, 28 passed, the record check against signoff_r13's rows included) in 2,894 s at 7 jobs, with every figure of signoff_r13: setup +19.3 ps, hold +5.9 ps, IR VDD 2.764% and VSS 2.581%, power 150.2 mW, 610 of 32,308 compare points on random cycles.
+
 Release run
 -----------
 
@@ -217,8 +243,8 @@ What was not checked
 432 of the 540 windows were not drawn (Drawn windows). The match with the RTL rests on random runs for
 610 of 32,308 compare points and for what the chunk pipeline under ``[[retimed]]`` feeds. The
 FIFO conditions have no formal proof (design review DR-73), and no RTL-to-RTL equivalence with
-release 1.4 was run (DR-77). The floorplan check and the grid share ran on a rebuilt placement and
-by hand (Full run). Sign-off's mutant run keeps two control survivors, one of which only ``make
+release 1.4 was run (DR-77). On route_r19 the floorplan check and the grid share ran on a rebuilt
+placement and by hand (Full run); on route_r20 both ran on its own databases. Sign-off's mutant run keeps two control survivors, one of which only ``make
 directed`` kills. The SRAM timing views are typical only, so the macro paths and the macro power
 are estimates. The abort guards are exercised by the directed test's five runs at one reset point
 each, with ``ds_ready`` and ``db_ready`` high and no Q or K beat held through a reset.

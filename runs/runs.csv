@@ -137,3 +137,5 @@ signoff_r12,synth_r12,signoff,15.8,0.0,2.9,0,0,13488,99982,sign-off of route_r18
 synth_r13,LANES 16,synth,,,,,,,83561,synth_r12's RTL with the abort guards of ld_ready and dp_ready and constants taken across the kept modules again after the fine run (opt -hier); lane adders lose the 128 flops and constant product-bit logic that synth_r12 kept; outline back to 267.840 x 190.080 um (50911 um2)
 route_r19,synth_r13,detailed route,19.3,0.0,5.9,0,0,13040,96574,full run of the 1 GHz speed grade (make signoff from a clean checkout of 3ae5bde into an empty build folder; views after 2 h 33 min, sign-off 32 min): placed -42.2 ps then -6.0 ps after the tree and repair (SLVT 6.30%); grt -9.4 ps after three rounds (2595 s); routed setup +19.3 hold +2.9 ps 0 markers; ECO round 1 (2 hold buffers) hold +5.9 ps; clock 284.6 ps from the pin skew 38.8 ps; SLVT 8.9%; grid M6 39.7% M7 39.7%
 signoff_r13,synth_r13,signoff,19.3,0.0,5.9,0,0,13040,96574,sign-off of route_r19 on signoff/abg_tile_1ghz.toml: SIGNOFF PASS with 27 checks; IR VDD 2.76% VSS 2.58%; power 150.2 mW (macros 112.3 clock 10.2 leakage 4.7); rtl 610 of 32308 points on random runs; port skew 18.8 ps; two control mutants survive (bias macro 1 read and loader stale_q stuck at 0; make directed kills the second)
+route_r20,synth_r13,detailed route,19.3,0.0,5.9,0,0,13040,96574,rebuild of route_r19 from a clean checkout of f418115 on another machine (make signoff THREADS=8): route_r19's figures at every stage (synth 83561 cells; placed -42.2 ps; repair -6.0 ps SLVT 6.30%; grt -18.1 -16.6 -9.4 ps; routed +19.3 hold +2.9 ps 0 markers; ECO 2 hold buffers hold +5.9 ps); views after 4 h 35 min; every project check passed on its own final files (grid M6 39.7% M7 39.7%; clock 284.6 ps skew 38.8 ps; SLVT 8.9%)
+signoff_r14,synth_r13,signoff,19.3,0.0,5.9,0,0,13040,96574,sign-off of route_r20 on signoff/abg_tile_1ghz.toml: SIGNOFF PASS with 28 checks (record against signoff_r13's rows included); IR VDD 2.76% VSS 2.58%; power 150.2 mW; rtl 610 of 32308 points on random runs; port skew 18.8 ps

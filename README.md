@@ -13,7 +13,9 @@ The main line is the 1 GHz speed grade: release 1.4's compact tile, outline and 
 the core clock `clk` at 1.000 ns in place of 1.111 ns. It is signed off but not released: one
 `make signoff` from a clean checkout of commit 3ae5bde into an empty build folder (route_r19)
 gave SIGNOFF PASS on `signoff/abg_tile_1ghz.toml` (signoff_r13), and `signoff run --release` on
-the same views passed (`runs/route_r19.rst`). The release steps that remain are the drc draws
+the same views passed (`runs/route_r19.rst`). route_r20, the same build from a clean checkout of
+commit f418115 on another machine, gave route_r19's figures at every stage, and every project
+check passed on its own final files. The release steps that remain are the drc draws
 beyond sign-off's own, the release record and the tag. Release 1.4 (900 MHz, tag `v1.4`) is the
 released design and builds from its tag.
 
@@ -64,10 +66,10 @@ Figures of the speed grade come from route_r19 and its sign-off signoff_r13, bui
 | clock insertion delay | at most 350 ps from the `clk` pin | 284.6 ps at SS with the final SPEF (305.2 ps from the input of the port's modelled driver) | route_r19 (`make clock-report`) | 291.4 ps |
 | clock skew | at most 80 ps | 38.8 ps | route_r19 (`make clock-report`) | 42.2 ps |
 | SLVT share | at most 35% of cells | 8.9% of 96,574 cells | route_r19 (`make vt-share`) | 4.2% |
-| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 267.840 x 190.080 um (1.409:1), 49.4% placed before repair, 50,911 um2 | synth_r13, route_r19 (`make check-floorplan`) | the same |
+| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 267.840 x 190.080 um (1.409:1), 49.4% placed before repair, 50,911 um2 | synth_r13, route_r20 (`make check-floorplan`) | the same |
 | global route | no overflow | no overflow, setup -9.4 ps after three repair rounds | route_r19 | +17.7 ps after one round |
 | detailed route | no marker | 0 router markers, 486,948 um of wire | route_r19 | 0 markers, 484,944 um |
-| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% | route_r19 (`scripts/grid_share.py`) | 39.7%, 39.8% |
+| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% | route_r20 (`make grid-share`) | 39.7%, 39.8% |
 | no shapes on M8, M9 or their vias | none | none in the GDS | route_r19 (`make gds-layers`) | none |
 | scan | eight chains, shift through every chain | PASS, 8 chains, 9,740 flops, 0 mismatches on the final netlist | route_r19 (`make scan-shift`) | PASS, 9,721 flops |
 | reset | no control output unknown after reset | PASS, 322 checks | route_r19 (`make reset-xcheck`, RTL only) | PASS |
