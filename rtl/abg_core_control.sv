@@ -17,6 +17,7 @@ module abg_core_control (
   output logic        busy,
   output logic        done,
   output logic        run_aborted,
+  output logic        load_closed,
   output logic        load_error_flag,
   output logic [1:0]  lsed_full_sync,
 
@@ -32,6 +33,9 @@ module abg_core_control (
   logic start_req_sync;
   logic load_error_ack_sync;
   logic accept;
+  logic abort_exit;
+  logic own_reset;
+  logic reg_reset;
 
   // reg_clk levels
   abg_sync2 reg_report_sync2 (
@@ -96,6 +100,37 @@ module abg_core_control (
       in_abort <= 1'b1;
     end else if (~core_report & ~core_report_ack & ~reg_report_ack_sync) begin
       in_abort <= 1'b0;
+    end
+  end
+
+  assign abort_exit = in_abort & ~reg_report_sync & ~core_report & ~core_report_ack
+                    & ~reg_report_ack_sync;
+
+  // cause of the abort: the core's own reset, a report of a register-side reset, or both. At a
+  // reset of both domains the register side's report is held until the core acknowledges it, so
+  // the core sees it before the abort ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      own_reset <= 1'b1;
+      reg_reset <= 1'b0;
+    end else if (reg_report_sync) begin
+      reg_reset <= 1'b1;
+    end else if (abort_exit) begin
+      own_reset <= 1'b0;
+      reg_reset <= 1'b0;
+    end
+  end
+
+  // after a reset of one domain alone the load port stays closed until the host's next start is
+  // accepted, because a sender that has not yet learned of the abort may still offer a beat of
+  // the aborted run; after a reset of both domains it opens when the abort ends
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      load_closed <= 1'b0;
+    end else if (abort_exit) begin
+      load_closed <= ~(own_reset & reg_reset);
+    end else if (accept) begin
+      load_closed <= 1'b0;
     end
   end
 

@@ -3,6 +3,7 @@ module abg_loader (
   input  logic                gated_clk,
   input  logic                clear,
   input  logic                rst_n_sync,
+  input  logic                closed,
 
   input  logic                ld_valid,
   output logic                ld_ready,
@@ -55,8 +56,9 @@ module abg_loader (
   logic [3:0][1:0] q_we_next;
   logic [3:0][1:0] k_we_next;
 
-  // ready is forced low in the cycle reset reaches the logic
-  assign ld_ready = ready_q & ~stale_q & rst_n_sync;
+  // ready is forced low in the cycle reset reaches the logic, and while the port is closed after a
+  // reset of one domain alone
+  assign ld_ready = ready_q & ~stale_q & ~closed & rst_n_sync;
 
   // a beat offered when an abort begins belongs to the aborted run, so ready stays low until
   // ld_valid has been low at an edge

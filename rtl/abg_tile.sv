@@ -58,6 +58,7 @@ module abg_tile
   logic         busy;
   logic         done;
   logic         run_aborted;
+  logic         load_closed;
   logic         load_error_flag;
   logic [1:0]   lsed_consumed;
 
@@ -254,6 +255,7 @@ module abg_tile
     .busy            (busy),
     .done            (done),
     .run_aborted     (run_aborted),
+    .load_closed     (load_closed),
     .load_error_flag (load_error_flag),
     .lsed_full_sync  (lsed_full_sync),
     .run_start       (run_start),
@@ -282,6 +284,7 @@ module abg_tile
     .gated_clk   (loader_clk),
     .clear       (clear),
     .rst_n_sync  (core_rst_n_sync),
+    .closed      (load_closed),
     .ld_valid    (ld_valid),
     .ld_ready    (ld_ready),
     .ld_kind     (ld_kind),
