@@ -10,15 +10,27 @@ DIRECTED_RTL := $(DIRECTED_RTL_DIR)/abg_pkg.sv \
 	$(filter-out $(DIRECTED_RTL_DIR)/abg_pkg.sv,$(sort $(wildcard $(DIRECTED_RTL_DIR)/*.sv))) \
 	$(sort $(wildcard $(DIRECTED_RTL_DIR)/models/*.sv)) tests/models/ICGx2_ASAP7_75t_L.v
 
-# one entry per run: run A is stopped by the reset, run B follows it. The last two runs repeat
-# the first two with the engine idle during the bias of run A, so that the load port is tested
-# without a dP beat held through the reset.
+# one entry per run: run A is stopped by the reset, run B follows it. Runs 4 and 5 repeat the
+# first two with the engine idle during the bias of run A, so that the load port is tested
+# without a dP beat held through the reset. Runs 6 to 9 hold one reset for 30 ns while the sender
+# is idle, after bias beat 99 of run A (runs 6 to 8) or K beat 499 of pass 1 (run 9), and the
+# sender then offers its next beat before it learns of the abort. Runs 10 and 11 reset both
+# domains, reg_rst_n falling 4 ns after rst_n and the two held together for 30 ns, and release
+# reg_rst_n first (run 10) or rst_n first (run 11). A load beat is held through the resets, and
+# after the notice the sender offers run B at once, while the host waits 200 cycles before it
+# sets up and starts run B.
 DIRECTED_RUNS := \
 	"+test=load_core +case=two,single" \
 	"+test=load_reg +case=single,two" \
 	"+test=dp_core +case=two,single" \
 	"+test=load_core +case=two,single +dp_after_loads" \
-	"+test=load_reg +case=single,two +dp_after_loads"
+	"+test=load_reg +case=single,two +dp_after_loads" \
+	"+test=load_core +case=two,single +reset_ns=30 +idle_at=100 +offer_fall_cycles=3" \
+	"+test=load_core +case=two,single +reset_ns=30 +idle_at=100 +offer_release_ns=5" \
+	"+test=load_reg +case=single,two +reset_ns=30 +idle_at=100 +offer_fall_cycles=25" \
+	"+test=load_core +case=two,single +reset_ns=30 +idle_at=1780 +offer_fall_cycles=3" \
+	"+test=load_both +case=two,single +reset_ns=30 +lag_ns=4 +release_first=reg" \
+	"+test=load_both +case=two,single +reset_ns=30 +lag_ns=4 +release_first=core"
 
 # the hash follows the contents of the RTL, so that a change of DIRECTED_RTL_DIR rebuilds
 $(DIRECTED_DIR)/rtl.hash: FORCE

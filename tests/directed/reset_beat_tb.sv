@@ -16,6 +16,7 @@ module reset_beat_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int MISMATCH_SHOWN = 4;
   localparam int LATE_NOTICE_CYCLES = 300;
+  localparam int BOTH_START_WAIT_CYCLES = 200;
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
   localparam logic [7:0] ADDR_PASSES = 8'h01;
@@ -305,18 +306,28 @@ module reset_beat_tb;
   endfunction
 
   // reset and abort state shared by the agents
+  int fall_cycle = -1;
   int release_cycle = -1;
+  realtime release_time = 0.0;
   int core_ready_cycle = -1;
   int b_start_cycle = -1;
   bit b_started = 1'b0;
   bit released = 1'b0;
   string reset_name = "";
+  bit both_domains = 1'b0;
+  int notice_cycle = -1;
 
   // a string literal chosen by ?: comes out padded to the width of the longer one
   function automatic string when_ready();
     if (core_ready_cycle < 0)
       return "before";
     return "after";
+  endfunction
+
+  function automatic string cycles_from(input int cycles, input string event_name);
+    if (cycles < 0)
+      return $sformatf("%0d cycles before %s", -cycles, event_name);
+    return $sformatf("%0d cycles after %s", cycles, event_name);
   endfunction
 
   // each agent follows the handshake rule through the reset. Once the reset has fallen, the first
@@ -332,6 +343,25 @@ module reset_beat_tb;
   int ld_held_index = -1;
   int ld_done_cycle = -1;
   int ld_offer_cycle = -1;
+  int ld_taken_cycle = -1;
+  int ld_b_first_cycle = -1;
+
+  // with +idle_at the sender stops before that beat of run A, so that it is idle when the reset
+  // falls, and offers the beat N clk cycles after the fall (+offer_fall_cycles) or at its first
+  // edge N ns after the release (+offer_release_ns)
+  int ld_idle_at = -1;
+  int ld_offer_fall_cycles = -1;
+  int ld_offer_release_ns = -1;
+  int ld_late_index = -1;
+  int ld_late_cycle = -1;
+
+  function automatic bit ld_paused();
+    if (ld_idle_at < 0 || ld_run != RUN_A || ld_sent != ld_idle_at)
+      return 1'b0;
+    if (ld_offer_fall_cycles >= 0)
+      return fall_cycle < 0 || cycle - fall_cycle < ld_offer_fall_cycles;
+    return !released || $realtime < release_time + ld_offer_release_ns;
+  endfunction
 
   always @(posedge clk) begin : load_sender
     bit taken;
@@ -342,8 +372,14 @@ module reset_beat_tb;
       if (ld_holding) begin
         fail($sformatf("held %s taken at cycle %0d, %0d cycles after the release, %s core_ready read 1",
                        load_label(RUN_A, ld_held_index), cycle, cycle - release_cycle, when_ready()));
+        ld_taken_cycle = cycle;
         ld_holding = 1'b0;
       end else begin
+        if (ld_run == RUN_B && ld_sent == 0) begin
+          ld_b_first_cycle = cycle;
+          $display("[%0t] load port: first beat of run B taken at cycle %0d, %0d cycles after the notice", $time,
+                   cycle, cycle - notice_cycle);
+        end
         ld_sent++;
         if (ld_run == RUN_B && ld_sent == load_beats(RUN_B))
           ld_done_cycle = cycle;
@@ -371,13 +407,19 @@ module reset_beat_tb;
       ld_valid <= 1'b0;
     end else if (ld_valid && !taken) begin
       ld_valid <= 1'b1;
-    end else if (ld_frozen || !ld_go[ld_run] || ld_sent == load_beats(ld_run)) begin
+    end else if (ld_frozen || !ld_go[ld_run] || ld_sent == load_beats(ld_run) || ld_paused()) begin
       ld_valid <= 1'b0;
     end else begin
       ld_valid <= 1'b1;
       ld_kind <= load_kind(ld_sent);
       ld_data <= load_data(ld_run, ld_sent);
       ld_offer_cycle = cycle;
+      if (ld_idle_at >= 0 && fall_cycle >= 0 && ld_run == RUN_A && ld_late_cycle < 0) begin
+        ld_late_index = ld_sent;
+        ld_late_cycle = cycle;
+        $display("[%0t] load port: %s first offered at cycle %0d, %0d cycles after the fall", $time,
+                 load_label(RUN_A, ld_sent), cycle, cycle - fall_cycle);
+      end
     end
   end
 
@@ -593,6 +635,7 @@ module reset_beat_tb;
     if (run == RUN_B) begin
       b_start_cycle = cycle;
       b_started = 1'b1;
+      check_load_before_start();
     end
     write_register(ADDR_CONTROL, 32'h1);
     read_register(ADDR_STATUS, value);
@@ -601,6 +644,23 @@ module reset_beat_tb;
     read_register(ADDR_ERROR, value);
     if ((value & START_IGNORED) != '0)
       fail($sformatf("run %s: start ignored (ERROR 0x%08h)", run_label(run), value));
+  endtask
+
+  // after resets of both domains the load port opens at the end of the abort, and after a reset of
+  // one domain alone it stays closed until the core accepts the start
+  task automatic check_load_before_start();
+    if (ld_b_first_cycle < 0)
+      $display("[%0t] start of run B written at cycle %0d, no load beat of run B taken before it", $time,
+               b_start_cycle);
+    else
+      $display("[%0t] start of run B written at cycle %0d, %0d load beats of run B taken, the first at cycle %0d",
+               $time, b_start_cycle, ld_sent, ld_b_first_cycle);
+    if (both_domains && ld_b_first_cycle < 0)
+      fail($sformatf("no load beat of run B taken before the start write at cycle %0d, %0d cycles after the notice",
+                     b_start_cycle, b_start_cycle - notice_cycle));
+    if (!both_domains && ld_b_first_cycle >= 0)
+      fail($sformatf("first load beat of run B taken at cycle %0d, before the start write at cycle %0d",
+                     ld_b_first_cycle, b_start_cycle));
   endtask
 
   // first read right after the release, then back to back until core_ready reads 1
@@ -620,7 +680,7 @@ module reset_beat_tb;
   endtask
 
   // the reset falls between edges of its own clock, while the agents offer beats
-  task automatic apply_reset(input bit core_domain);
+  task automatic apply_reset(input bit core_domain, input int length_ns);
     if (core_domain) begin
       reset_name = "rst_n";
       @(posedge clk);
@@ -632,23 +692,82 @@ module reset_beat_tb;
       #0.5;
       reg_rst_n = 1'b0;
     end
+    mark_fall(length_ns);
+
+    #(length_ns);
+    if (core_domain)
+      rst_n = 1'b1;
+    else
+      reg_rst_n = 1'b1;
+    mark_release();
+  endtask
+
+  task automatic mark_fall(input int length_ns);
+    fall_cycle = cycle;
     ld_armed = 1'b1;
     dp_armed = 1'b1;
-    $display("[%0t] %s asserted at cycle %0d, %0d load and %0d dP beats of run A taken", $time, reset_name, cycle,
-             ld_sent, dp_sent);
+    $display("[%0t] %s asserted at cycle %0d for %0d ns, %0d load and %0d dP beats of run A taken", $time,
+             reset_name, cycle, length_ns, ld_sent, dp_sent);
+    if (ld_idle_at >= 0 && ld_valid)
+      fail($sformatf("load port offers %s at the fall, expected idle", load_label(ld_run, ld_sent)));
+  endtask
 
-    if (core_domain) begin
-      repeat (6) @(posedge clk);
-      #0.3;
-      rst_n = 1'b1;
-    end else begin
-      repeat (4) @(posedge reg_clk);
-      #0.5;
-      reg_rst_n = 1'b1;
-    end
+  task automatic mark_release();
     released = 1'b1;
     release_cycle = cycle;
+    release_time = $realtime;
     $display("[%0t] %s released at cycle %0d", $time, reset_name, cycle);
+  endtask
+
+  // rst_n falls first and reg_rst_n lag_ns later. Both are then held together for length_ns and
+  // released lag_ns apart, and the release is that of the second one.
+  task automatic apply_both_resets(input int lag_ns, input int length_ns, input bit reg_first);
+    reset_name = "rst_n";
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    mark_fall(lag_ns + length_ns + (reg_first ? lag_ns : 0));
+
+    #(lag_ns);
+    reg_rst_n = 1'b0;
+    $display("[%0t] reg_rst_n asserted at cycle %0d for %0d ns, %0d ns after rst_n", $time, cycle,
+             length_ns + (reg_first ? 0 : lag_ns), lag_ns);
+
+    #(length_ns);
+    if (reg_first) begin
+      reg_rst_n = 1'b1;
+      $display("[%0t] reg_rst_n released at cycle %0d, rst_n still low", $time, cycle);
+    end else begin
+      rst_n = 1'b1;
+      $display("[%0t] rst_n released at cycle %0d, reg_rst_n still low", $time, cycle);
+    end
+
+    #(lag_ns);
+    if (reg_first) begin
+      rst_n = 1'b1;
+    end else begin
+      reset_name = "reg_rst_n";
+      reg_rst_n = 1'b1;
+    end
+    mark_release();
+  endtask
+
+  // the held beat must be the one the idle sender first offered after the fall
+  task automatic check_late_offer();
+    if (ld_late_cycle < 0) begin
+      fail("the idle sender offered no load beat after the fall, so nothing was tested");
+      return;
+    end
+    $display("load port: beat offered at cycle %0d, %s, %s", ld_late_cycle,
+             cycles_from(ld_late_cycle - release_cycle, "the release"),
+             cycles_from(ld_late_cycle - core_ready_cycle, "core_ready read 1"));
+    if (ld_taken_cycle >= 0)
+      $display("load port: held beat taken at cycle %0d, %s, %s", ld_taken_cycle,
+               cycles_from(ld_taken_cycle - release_cycle, "the release"),
+               cycles_from(ld_taken_cycle - core_ready_cycle, "core_ready read 1"));
+    if (ld_held_index >= 0 && ld_held_index != ld_late_index)
+      fail($sformatf("held beat is %s, not the %s first offered after the fall", load_label(RUN_A, ld_held_index),
+                     load_label(RUN_A, ld_late_index)));
   endtask
 
   // test sequence
@@ -658,6 +777,9 @@ module reset_beat_tb;
     int comma;
     bit core_domain;
     bit load_required;
+    int reset_ns;
+    int lag_ns;
+    string release_first;
     logic [31:0] value;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -690,6 +812,11 @@ module reset_beat_tb;
         core_domain = 1'b0;
         load_required = 1'b1;
       end
+      "load_both": begin
+        core_domain = 1'b1;
+        load_required = 1'b1;
+        both_domains = 1'b1;
+      end
       "dp_core": begin
         core_domain = 1'b1;
         load_required = 1'b0;
@@ -700,6 +827,38 @@ module reset_beat_tb;
         finish_test();
       end
     endcase
+
+    if (!$value$plusargs("reset_ns=%d", reset_ns))
+      reset_ns = both_domains ? 30 : core_domain ? 6 : 20;
+    if (reset_ns < 1) begin
+      fail($sformatf("+reset_ns=%0d: at least 1 ns expected", reset_ns));
+      finish_test();
+    end
+
+    // overlap of the two resets
+    if (!$value$plusargs("lag_ns=%d", lag_ns))
+      lag_ns = 4;
+    if (!$value$plusargs("release_first=%s", release_first))
+      release_first = "reg";
+    if (both_domains && (lag_ns < 1 || !(release_first inside {"reg", "core"}))) begin
+      fail($sformatf("+lag_ns=%0d +release_first=%s: at least 1 ns and reg or core expected", lag_ns, release_first));
+      finish_test();
+    end
+
+    // idle sender and the point of its next offer
+    void'($value$plusargs("idle_at=%d", ld_idle_at));
+    void'($value$plusargs("offer_fall_cycles=%d", ld_offer_fall_cycles));
+    void'($value$plusargs("offer_release_ns=%d", ld_offer_release_ns));
+    if (int'(ld_offer_fall_cycles >= 0) + int'(ld_offer_release_ns >= 0) != int'(ld_idle_at >= 0)) begin
+      fail("+idle_at needs one of +offer_fall_cycles and +offer_release_ns, and either needs +idle_at");
+      finish_test();
+    end
+    if (ld_idle_at >= 0 && (!load_required || ld_idle_at < 1 || ld_idle_at >= load_beats(RUN_A)
+                            || ld_offer_fall_cycles == 0)) begin
+      fail($sformatf("+idle_at=%0d: a load test, a beat of run A after the first and an offer after the fall expected",
+                     ld_idle_at));
+      finish_test();
+    end
 
     // power-on: both resets, released apart
     #0.2;
@@ -717,24 +876,42 @@ module reset_beat_tb;
     start_run(RUN_A);
     ld_go[RUN_A] = 1'b1;
     dp_go[RUN_A] = 1'b1;
-    if (load_required)
+    if (ld_idle_at >= 0)
+      wait (ld_sent == ld_idle_at);
+    else if (load_required)
       wait (ld_sent >= 100);
     else
       wait (dp_sent >= 600);
-    apply_reset(core_domain);
+    if (both_domains)
+      apply_both_resets(lag_ns, reset_ns, release_first == "reg");
+    else
+      apply_reset(core_domain, reset_ns);
 
     poll_core_ready();
+    if (ld_idle_at >= 0)
+      check_late_offer();
     if (load_required && ld_held_index < 0)
       fail("no load beat was held through the reset, so nothing was tested");
     if (!load_required && dp_held_index < 0)
       fail("no dP beat was held through the reset, so nothing was tested");
+    notice_cycle = cycle;
     ld_notice = 1'b1;
     dp_notice = 1'b1;
+    $display("[%0t] sender and engine told of the abort at cycle %0d", $time, cycle);
+
+    // each domain's reset clears its own record of the run, so aborted may read 0 after both
     read_register(ADDR_ERROR, value);
-    if (value != ABORTED)
+    $display("[%0t] error flags 0x%08h after the reset", $time, value);
+    if (both_domains && value != ABORTED && value != '0)
+      fail($sformatf("ERROR 0x%08h after the resets, expected 0x%08h (aborted alone) or 0", value, ABORTED));
+    if (!both_domains && value != ABORTED)
       fail($sformatf("ERROR 0x%08h after the reset, expected 0x%08h (aborted alone)", value, ABORTED));
     write_register(ADDR_ERROR, 32'hF);
     expect_register(ADDR_ERROR, '0, "ERROR after clearing");
+
+    // the sender offers run B at once, and the port must open without the start
+    if (both_domains)
+      wait (cycle - notice_cycle >= BOTH_START_WAIT_CYCLES);
 
     // run B from its first bias beat and first dP group
     start_run(RUN_B);
