@@ -40,11 +40,11 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
-# outline, fixed with the netlist of synth_r13: 267.840 x 190.080 um (1.4:1 at 48% starting utilization)
+# outline, fixed with the netlist of synth_r14: 268.272 x 190.080 um (1.4:1 at 48% starting utilization)
 [[goal]]
 figure = "die_area_um2"
-min = 50910
-max = 50912
+min = 50992
+max = 50994
 
 # the release's target
 [[goal]]
