@@ -851,8 +851,9 @@ is covered in the speed grade's full run route_r19.
        at which the port's valid is low, keeps ``ld_ready`` and ``dp_ready`` low. The guard runs
        on the free clock. The sender and the engine withdraw a held beat when they learn of the
        abort (abg_tile interface, Resets).
-     - ``make directed`` (``tests/directed/reset_beat_tb.sv``, five runs, each failing on the RTL
-       without the guard), the top-level bench unchanged
+     - ``make directed`` (``tests/directed/reset_beat_tb.sv``): every run fails on the RTL of
+       e97053e, which has neither the guard nor the closing of DR-91, and runs 10 and 11 fail when
+       the load port's guard alone is removed; the top-level bench unchanged
    * - DR-89
      - The change of ``scan_en`` at a capture is timed in no mode: the functional mode holds it at
        0, the shift mode held it at 1, and the flow made its paths false, so its fan-out of about
@@ -869,3 +870,35 @@ is covered in the speed grade's full run route_r19.
      - low
      - The integration notes give the delay from each reset pin to the three ports at SS and FF.
      - ``make port-figures`` on route_r19
+
+DR-91 comes from working the reset case of the requirements with a sender that follows the
+handshake rule and has not yet learned of the abort, against the RTL of route_r20. It is covered in
+the speed grade's full run route_r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR-91
+     - ``rst_n`` alone, held 30 ns, while the sender is between beats. Three cycles after the fall
+       the sender, not yet told of the abort, offers its next bias beat and holds it. The abort
+       guard has already cleared, because ``ld_valid`` was low at the first edge in abort, so the
+       beat is taken 20 edges after the release, before ``core_ready`` can read 1, and becomes
+       bias beat 0 of the next run. Every dS and dB of that run is wrong and no ERROR bit is set.
+       The same holds for a beat first offered 5 ns after the release and after ``reg_rst_n``
+       alone. No condition on ``ld_valid`` alone can tell such a beat from the first beat of a new
+       run.
+     - high
+     - The core records whether an abort came from its own reset, from the register domain's
+       report or from both. After one alone, a closing flop keeps ``ld_ready`` low until the core
+       accepts the next start, which the host writes after it has told the sender. After both, as
+       at power-up, the port opens at the end of the abort. ``dp_ready`` already stays low until a
+       started run's first group can be accepted. The interface and the integration notes state
+       the host's order and what a reset of both domains means for the sender and the engine.
+     - ``make directed``: three more runs with the beat first offered during or after the reset,
+       each failing on the RTL without the closing flop; the top-level bench unchanged

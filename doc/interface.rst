@@ -11,7 +11,8 @@ Ports
 
 Each output comes from a flop. ``reg_ack`` passes through one AND gate with its domain's
 synchronized reset after its flop, and ``ld_ready`` and ``dp_ready`` through one AND gate with the
-synchronized reset and the flop of their abort guard (Resets). Each input is registered at the pin,
+synchronized reset and the flop of their abort guard, ``ld_ready`` also with the flop that closes
+the load port after a reset of one domain alone (Resets). Each input is registered at the pin,
 except ``dp_valid``, ``ds_ready`` and ``db_ready``, which also decide the transfer of their own
 cycle through a few gates (abg_tile specification, Port budgets).
 
@@ -230,7 +231,8 @@ With the legal order and a sender that keeps offering beats, the port does not d
 
 Pass p of a run starts when the run has been started and the Q, K and LSE/D halves p mod 2 are
 full, and for pass 0 when the run's bias is loaded. The start write, the LSE/D writes and the load
-beats may come in any order relative to each other.
+beats may come in any order relative to each other, except in the first run after a reset of one
+domain alone, whose load beats are taken only once the start has been accepted (Resets).
 
 dP and dS
 ---------
@@ -491,13 +493,25 @@ not left the block is lost, as is each load beat accepted before the reset reach
 Q, K and bias buffers and the LSE/D halves are marked empty, while their contents are kept. After
 ``core_ready`` reads 1 the host starts a new run, the sender starts again with the bias of the new
 run, and the engine starts again with the first dP group. The sender and the engine learn of the
-abort from the host.
+abort from the host, which must tell them before it writes start. They then withdraw a beat that
+they still offer.
 
-A load or dP beat that is offered when a reset reaches the logic is never taken. From the first
-``clk`` edge in abort, ``ld_ready`` stays low until ``ld_valid`` has been low at a later ``clk``
-edge, and ``dp_ready`` likewise with ``dp_valid``. The sender and the engine therefore withdraw a
-beat that they hold through a reset when they learn of the abort. A beat first offered after that
-edge counts as a beat of the next run.
+A load or dP beat that is offered when a reset reaches the logic is never taken. An abort guard
+on each port keeps ``ld_ready`` low from the first ``clk`` edge in abort until ``ld_valid`` has
+been low at a later ``clk`` edge, and ``dp_ready`` likewise with ``dp_valid``.
+
+After a reset of one domain alone, no load or dP beat that the sender or the engine offers before
+it learns of the abort is taken. ``ld_ready`` stays low from the first ``clk`` edge in abort until
+the core has accepted the host's next start, and ``dp_ready`` stays low until the new run's first
+group can be accepted, which also follows the start.
+
+A reset of both domains, with the two resets asserted together for a while as at power-up, resets
+the whole tile. ``ld_ready`` then rises at the end of the abort without a start, so load beats may
+again come before the start. A load beat that the sender first offers after the abort guard has
+cleared is taken as a beat of the next run, and the dP port takes the engine's beats once the next
+run has started. The sender and the engine must therefore be reset with the tile, or be held off
+until the host has told them, when both domains are reset. When the second reset falls after the
+first has been released but before the core has left abort, ``ld_ready`` may follow either rule.
 
 A short reset is not lost. Each domain reports its reset to the other as a level held until
 acknowledged, and the core stays in abort, ignoring start and the full levels, until the register
@@ -523,10 +537,10 @@ register side and is not accepted.
        ``core_ready`` reads 1 if the core had accepted a run that was still active
    * - ``ld_ready``
      - low as soon as ``rst_n`` falls, because the reset synchronizer asserts its output without
-       waiting for an edge, and until the core leaves abort and ``ld_valid`` has been low at a
-       later edge
-     - low from the first ``clk`` edge in abort until the core leaves abort and ``ld_valid`` has
+       waiting for an edge, and until the core has accepted the next start and ``ld_valid`` has
        been low at a later edge
+     - low from the first ``clk`` edge in abort until the core has accepted the next start and
+       ``ld_valid`` has been low at a later edge
    * - load beats accepted earlier
      - lost, including beats inside the port and half-loaded halves
      - lost, as for ``rst_n``
@@ -553,10 +567,12 @@ register side and is not accepted.
      - 0 before scan insertion
      - 0 before scan insertion
 
-An access in the first cycle after a reset ends has the following outcome. After ``rst_n``, a load
-or dP beat waits, since ``ld_ready`` and ``dp_ready`` stay low until the core leaves abort. After
-``reg_rst_n``, a register access is handled as a new request. A request held through ``reg_rst_n``,
-or raised in the first cycle after it, is acknowledged within 4 ``reg_clk`` cycles of the release.
+An access in the first cycle after a reset ends has the following outcome. After a reset of one
+domain alone, a load beat waits until the core has accepted the next start, and a dP beat until
+the new run's first group can be accepted. After resets of both domains, a load beat waits until
+the core leaves abort. After ``reg_rst_n``, a register access is handled as a new request. A
+request held through ``reg_rst_n``, or raised in the first cycle after it, is acknowledged within 4
+``reg_clk`` cycles of the release.
 A read returns the reset values, with STATUS 0 until the core is ready, a write of ``PASSES`` or
 ``SCALE`` is performed, and a start, LSE/D write or ``lsed_full`` write is ignored with its error
 bit while ``core_ready`` is 0.
@@ -574,8 +590,10 @@ Reset values of the outputs
    * - output
      - value during reset and until the first transfer
    * - ``ld_ready``, ``dp_ready``
-     - 0, until the core has left abort and the port's valid has been low at a ``clk`` edge. Then
-       ``ld_ready`` rises when a target is free and ``dp_ready`` when a group can be accepted
+     - 0, until the core has left abort and the port's valid has been low at a ``clk`` edge, and
+       for ``ld_ready`` after a reset of one domain alone until the core has accepted the next
+       start. Then ``ld_ready`` rises when a target is free and ``dp_ready`` when a group can be
+       accepted
    * - ``ds_valid``, ``db_valid``
      - 0
    * - ``ds_data``, ``db_data``

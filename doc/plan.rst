@@ -515,6 +515,16 @@ port accepts a transfer while the logic behind it is in reset. The AND gates of 
 cleared at an edge at which the port's valid is low. A beat held through a reset by a sender that
 follows the handshake rule is therefore never counted into the next run.
 
+The AND gate of ``ld_ready`` also takes a closing flop in the core control. The core records
+whether its abort began with its own reset and whether it has seen the register domain's report
+during the abort. When the abort ends after one of the two alone, the flop is set and closes the
+load port until the core accepts the next start, because the sender learns of the abort only from
+the host, and the host tells it before it writes start. When the abort ends after both, as at
+power-up, the flop stays clear and load beats may come before the start. At a reset of both
+domains the register domain's report is held until the core acknowledges it after its own
+release, so the core always sees it. ``dp_ready`` needs no closing flop, since it stays low until
+the first group of a started run can be accepted.
+
 Each domain reports its reset to the other as a level. The level is set while the domain's
 synchronized reset is asserted and is held after the release until the other domain's acknowledge
 level is seen high. The other domain raises its acknowledge on seeing the report and drops it when
