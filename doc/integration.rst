@@ -11,8 +11,9 @@ These notes describe the main line, the 1 GHz speed grade, and give release 1.4'
 where they differ. The speed grade is release 1.4's compact tile with ``clk`` at 1.000 ns in place
 of 1.111 ns. It is signed off and not released; release 1.4 is the released design. It keeps
 release 1.4's function, ports, modes, register map, outline, pin layers and edges and bump lattice.
-It adds an abort guard to ``ld_ready`` and ``dp_ready`` (Resets), and its shift mode times the
-change of ``scan_en`` (Clocks). Release 1.4 builds from its tag ``v1.4``.
+It adds an abort guard to ``ld_ready`` and ``dp_ready`` and closes the load port after a reset of
+one domain alone until the host's next start (Resets), and its shift mode times the change of
+``scan_en`` (Clocks). Release 1.4 builds from its tag ``v1.4``.
 
 .. list-table::
    :header-rows: 1
@@ -22,47 +23,46 @@ change of ``scan_en`` (Clocks). Release 1.4 builds from its tag ``v1.4``.
      - speed grade (1 GHz, main line)
      - release 1.4 (compact outline)
    * - builds from
-     - the main line (route_r19, commit 3ae5bde)
+     - the main line (route_r21, commit 8919971)
      - the tag ``v1.4`` (route_r16, built from commit 413bb91)
    * - ``clk`` period
      - 1.000 ns
      - 1.111 ns
    * - die
+     - 268.272 x 190.080 um (1.411:1), 50,993 um2
      - 267.840 x 190.080 um (1.409:1), 50,911 um2
-     - the same
    * - cells placed, cell area
-     - 96,574, 13,040 um2
+     - 96,946, 13,100 um2
      - 95,768, 12,925 um2
    * - routed wire
-     - 486,948 um
+     - 490,573 um
      - 484,944 um
    * - sign-off
-     - SIGNOFF PASS (signoff_r13) and ``--release`` PASS (run record route_r19)
+     - SIGNOFF PASS (signoff_r15, run record route_r21)
      - SIGNOFF PASS (signoff_r10) and ``--release`` PASS (release record release_1_4)
    * - setup, hold
-     - +19.3 ps (SS), +5.9 ps (FF)
+     - +2.8 ps (SS), +4.1 ps (FF)
      - +37.0 ps, +5.7 ps
    * - static IR drop VDD, VSS (limit 3%)
-     - 2.76% (17.4 mV), 2.58% (16.3 mV)
+     - 2.76% (17.4 mV), 2.59% (16.3 mV)
      - 2.79% (17.6 mV), 2.33% (14.7 mV)
    * - power, sustained workload
-     - 150.2 mW
+     - 150.4 mW
      - 135.1 mW
    * - clock insertion from the pin, skew (SS)
-     - 284.6 ps, 38.8 ps
+     - 316.9 ps, 49.1 ps
      - 291.4 ps, 42.2 ps
    * - V1 pairs under 23 nm
      - 0, routed with V1's corner rule from the start
      - the same
 
-The speed grade was built by one ``make signoff`` from a clean checkout of commit 3ae5bde into an
-empty build folder (route_r19) and judged on ``signoff/abg_tile_1ghz.toml``, which gave SIGNOFF
-PASS (signoff_r13), and ``signoff run --release`` on the same views passed too (run record
-route_r19). The project checks passed on route_r19's final database, the grid share by hand, and
-all of them on route_r20, the same build from commit f418115 on another machine, which gave
-route_r19's figures at every stage (run record route_r19). Release 1.4 was built in the same way
-(route_r16) and judged on ``signoff/abg_tile_compact.toml``, which gave SIGNOFF PASS (signoff_r10)
-with every project check passing, and ``signoff run --release`` on the same views passed too.
+The speed grade was built by one ``make signoff`` from a clean checkout of commit 8919971 into an
+empty build folder (route_r21), with the bump feed points and the outline goal of commit ba66b41,
+and judged on ``signoff/abg_tile_1ghz.toml``, which gave SIGNOFF PASS (signoff_r15), with every
+project check passing (run record route_r21). The release bars were not run on these views.
+Release 1.4 was built in the same way (route_r16) and judged on ``signoff/abg_tile_compact.toml``,
+which gave SIGNOFF PASS (signoff_r10) with every project check passing, and ``signoff run
+--release`` on the same views passed too.
 ``signoff/pending`` is empty in both.
 
 Release 1.3, the larger outline that release 1.4 replaced (61,639 um2), builds from the tag
@@ -150,10 +150,10 @@ command line (``VIEWS_DIR``, or each check's own variables in ``mk/views.mk``).
        ``func``, typical with ``func`` and fast with ``shift``, so each SPEF and each SDC is read
        once
 
-On the speed grade's views (route_r19), every read-back passes (``make signoff`` of that run). The
+On the speed grade's views (route_r21), every read-back passes (``make signoff`` of that run). The
 abstract has 490 signal pins and 147 M7 supply straps (release 1.4: 148, route_r16), and each
-model times 487 data pins in both designs. The netlist has 96,597 instances (release 1.4: 95,791),
-and 167 drivers without a load have no parasitics (release 1.4: 175).
+model times 487 data pins in both designs. The netlist has 96,969 instances (release 1.4: 95,791),
+and 175 drivers without a load have no parasitics (release 1.4: 175).
 
 ``make views-check-cases`` runs each read-back on a small good input, which must pass, and on a
 bad one, which must fail with its own message: a LEF without one pin, a Liberty with a group left
@@ -167,10 +167,12 @@ Each pin is 0.024 um wide and reaches 0.2 um in from the die edge, centred on a 
 its layer (M4 rows and M5 columns at 0.012 um plus a multiple of 0.048 um). The pins of a group
 are spread evenly over their span in the dictionary order of their names, from south to north on
 the west and east edges and from west to east on the north and south edges. The spans below are
-measured between pin centres in the abstract of route_r19. Every span is the same in route_r16's
-abstract (release 1.4), because both designs have the same outline, macro placement and pin
-scripts. The pin scripts place each group from the macros and the core's corners that they find,
-so the groups keep their edges and order.
+measured between pin centres in the abstract of route_r21. The pin scripts place each group from
+the macros and the core's corners that they find, so the groups keep their edges and order. The
+speed grade's core is 0.432 um wider than release 1.4's, so the ends of the north and south groups
+that follow the core's east corner lie up to 0.432 um further east than in route_r16's abstract
+(release 1.4), the drain pins sit on the east edge at x = 268.172 um, and the other spans are the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +193,11 @@ so the groups keep their edges and order.
    * - ``dp_*`` (66)
      - north
      - M5
-     - x = 119.388 to 162.300
+     - x = 119.388 to 162.540
    * - ``ds_*`` (66)
      - north
      - M5
-     - x = 162.972 to 205.932
+     - x = 163.164 to 206.364
    * - ``db_*`` (130)
      - east
      - M4
@@ -207,11 +209,11 @@ so the groups keep their edges and order.
    * - ``scan_*`` (17)
      - south
      - M5
-     - x = 63.900 to 88.236
+     - x = 63.900 to 88.332
    * - ``reg_rst_n``, ``reg_clk``, ``reg_*`` (77)
      - south
      - M5
-     - x = 89.772 to 205.500, the register port at the east end beside the LSE/D register file
+     - x = 89.868 to 205.932, the register port at the east end beside the LSE/D register file
 
 The load pins stand 8 or 9 M4 tracks of 0.048 um apart (0.428 um on average) and the drain pins 9
 or 10 tracks (0.435 um).
@@ -226,7 +228,7 @@ asynchronous to ``clk``, enters on the south edge beside the register port, and 
 of its own. In shift mode both clocks run at 10 ns.
 
 The SDC sets ``BUFx4_ASAP7_75t_L`` as the driving cell of every input. On ``clk`` it models the
-last buffer of the chip's clock spine, whose delay (20.6 ps at SS on the final SPEF of route_r19
+last buffer of the chip's clock spine, whose delay (20.6 ps at SS on the final SPEF of route_r21
 and of route_r16) belongs to the chip. The chip balances its spine to the tile's ``clk`` pin, and
 the tile's insertion delay counts from that pin: each clock pin's late arrival with the SDC's
 derates, less the late arrival at the ``clk`` port (``make clock-report``), which prints the figure
@@ -234,7 +236,7 @@ from the input of the modelled driver as well. The specification's limits of 350
 apply at SS.
 
 The table gives the figures of ``make clock-report CLOCK_REPORT_CORNER=SS`` (then TT and FF) on
-each design's final database with its final SPEF: route_r19 for the speed grade and route_r16 for
+each design's final database with its final SPEF: route_r21 for the speed grade and route_r16 for
 release 1.4.
 
 .. list-table::
@@ -247,36 +249,36 @@ release 1.4.
      - earliest pin from the pin, skew, speed grade
      - release 1.4
    * - SS
-     - 284.6 ps (305.2 ps), ``g_lane[1].lane_group/g_half[0].q_ram/ram/clk``
+     - 316.9 ps (337.5 ps), ``reducer/bank_wdata[127]``
      - 291.4 ps (312.0 ps), ``g_lane[0].lane_group/k_word[0][92]``
-     - 245.7 ps, 38.8 ps
+     - 267.8 ps, 49.1 ps
      - 249.2 ps, 42.2 ps
    * - TT
-     - 236.6 ps (250.8 ps), ``g_lane[0].lane_group/group_adder/s1_exponent[5]``
+     - 267.5 ps (281.6 ps), the same pin as at SS
      - 243.6 ps (257.7 ps), the same pin as at SS
-     - 202.7 ps, 33.9 ps
+     - 225.1 ps, 42.4 ps
      - 205.4 ps, 38.2 ps
    * - FF
-     - 213.7 ps (224.2 ps), the same pin as at TT
+     - 244.1 ps (254.5 ps), the same pin as at SS
      - 221.6 ps (232.1 ps), the same pin as at SS
-     - 181.1 ps, 32.6 ps
+     - 204.8 ps, 39.3 ps
      - 183.9 ps, 37.7 ps
 
 The port budgets count from the mean clock arrival at the block's registers, not from the pin.
 The chip's clock spine must therefore deliver ``clk`` to the tile's pin earlier than to the
 partner registers of the engine, the load sender and the drain receiver, by that mean arrival.
-Sign-off gives the mean arrival of ``clk`` as 265.9 ps at SS, 217.2 ps at TT and 193.2 ps at FF
-(signoff_r13, both modes; release 1.4: 271.4, 222.6 and 198.6 ps, signoff_r10), and that of
-``reg_clk`` at its registers as 157.5, 114.9 and 91.1 ps (release 1.4: 153.7, 112.2 and 89.0
-ps). ``make clock-skew`` reproduces the figures of ``clk`` (265.932 ps at SS on route_r19,
+Sign-off gives the mean arrival of ``clk`` as 288.0 ps at SS, 238.6 ps at TT and 214.5 ps at FF
+(signoff_r15, both modes; release 1.4: 271.4, 222.6 and 198.6 ps, signoff_r10), and that of
+``reg_clk`` at its registers as 152.2, 112.1 and 89.8 ps (release 1.4: 153.7, 112.2 and 89.0
+ps). ``make clock-skew`` reproduces the figures of ``clk`` (288.006 ps at SS on route_r21,
 271.425 ps on route_r16) as the mean of the early and the late arrival over the register clock
 pins, with the SDC's derates and its driving cell on the clock port. They therefore count from
 the input of the modelled driver, and the advance at the pin is smaller by the driver's delay
 (20.6 ps at SS). The timing models are written without the SDC's driving cells and count their
 arcs from the clock pins, so they include the tree and not the spine's last buffer. Read with the
 block's own SDC and a clock that reaches the pin without that advance, the slow model of the
-speed grade gives a setup slack of -147.6 ps and a hold slack of -170.3 ps at its ports (the Liberty
-read-back of ``make views-check`` on route_r19). Release 1.4's slow model gives -66.1 and -178.8
+speed grade gives a setup slack of -223.1 ps and a hold slack of -199.2 ps at its ports (the Liberty
+read-back of ``make views-check`` on route_r21). Release 1.4's slow model gives -66.1 and -178.8
 ps (route_r16).
 
 .. list-table::
@@ -312,18 +314,18 @@ neighbouring tiles (``BUFx4_ASAP7_75t_L``, 10 fF). The budgets of the ``clk`` po
 is 111 ps shorter than in release 1.4. In shift mode every port has 5 ns.
 
 ``scan_en`` must be held low in functional mode. The shift mode leaves it free and times its
-change, the fall before a capture edge and the rise after it, to all 10,239 endpoints that it
-reaches (9,740 scan flops, 453 clock gates and 46 macro enables). The change is timed at the 10 ns
+change, the fall before a capture edge and the rise after it, to all 10,242 endpoints that it
+reaches (9,743 scan flops, 453 clock gates and 46 macro enables). The change is timed at the 10 ns
 shift period from ``clk`` and, for chain 7, from ``reg_clk``, reaching the pin between 0 and 5 ns
-after the clock's mean arrival. On route_r19's final database and SPEF (``make port-figures``) it
-arrives inside the block at most 2,318.3 ps after the pin at SS, with 2,428.4 ps of setup slack,
-and at least 71.2 ps after it at FF, with 32.5 ps of hold slack. The chip's ``scan_en`` network
+after the clock's mean arrival. On route_r21's final database and SPEF (``make port-figures``) it
+arrives inside the block at most 2,098.0 ps after the pin at SS, with 2,662.4 ps of setup slack,
+and at least 39.2 ps after it at FF, with 23.3 ps of hold slack. The chip's ``scan_en`` network
 must deliver the change to the pin within that window. The timing models have no ``scan_en`` arc,
 because the functional mode holds it at 0, so these figures come from ``make port-figures`` alone.
 Release 1.4 did not time this change.
 
-The eight chains hold 9,740 flops: 1,354 or 1,355 in each of chains 0 to 6 on ``clk`` and 259 in
-chain 7 on ``reg_clk``. ``make scan-shift`` shifts through every chain of route_r19's netlist
+The eight chains hold 9,743 flops: 1,354 or 1,355 in each of chains 0 to 6 on ``clk`` and 259 in
+chain 7 on ``reg_clk``. ``make scan-shift`` shifts through every chain of route_r21's netlist
 (1,419 shift cycles).
 
 Resets
@@ -336,24 +338,34 @@ from each pin to its synchronizer is bounded to one period of its clock.
 Both clocks must run while a reset is held, because every flop other than the reset synchronizers
 resets synchronously. Each reset alone aborts a run in progress, and every beat not yet delivered
 is lost. The host waits for STATUS.core_ready, reads and clears ERROR (``aborted`` shows the lost
-run) and starts a new run. The load sender then starts again with the bias of the new run and the
-matrix engine with the first dP group. The block does not signal the abort on the streams, so the
-sender and the engine learn of it from the host. The outcome at each port is given in the
-interface specification (abg_tile interface, Resets).
+run), tells the load sender and the matrix engine of the abort and then starts a new run. The
+sender then starts again with the bias of the new run and the engine with the first dP group. The
+block does not signal the abort on the streams, so the sender and the engine learn of it from the
+host. The outcome at each port is given in the interface specification (abg_tile interface,
+Resets).
 
-A load or dP beat that the sender or the engine holds when a reset reaches the logic is never
-taken. ``ld_ready`` stays low until ``ld_valid`` has been low at a ``clk`` edge, and ``dp_ready``
-likewise with ``dp_valid``, so the sender and the engine withdraw the beat when they learn of the
-abort from the host. Release 1.4 does not have this guard and takes a held beat into the next
-run, so with release 1.4 a sender and an engine must drop valid at a reset.
+After a reset of one domain alone, a beat that the sender or the engine offers before it learns of
+the abort is never taken into the next run, whether it was held through the reset or first offered
+during or after it. ``ld_ready`` stays low until the core has accepted the next start, and
+``dp_ready`` until the started run's first group can be accepted, so the host must tell the sender
+and the engine before it writes start. A beat offered when the reset reaches the logic also waits
+until the port's valid has been low at a ``clk`` edge.
+
+A reset of both domains together is taken as a reset of the whole system, as at power-up.
+``ld_ready`` rises when the core leaves abort, without a start, so the sender and the engine must
+be reset with the tile or held off until the host has told them.
+
+Release 1.4 has neither the closing of the load port nor the guard, and takes a held or newly
+offered beat into the next run, so with release 1.4 a sender and an engine must drop valid at a
+reset and offer nothing until the host has told them of the abort and started the new run.
 
 ``ld_ready`` and ``dp_ready`` are each a flop ANDed with the core's synchronized reset and with
-the abort guard flop, and ``reg_ack`` is a flop ANDed with the register domain's synchronized
+the abort guard flop (``ld_ready`` also with the closing flop), and ``reg_ack`` is a flop ANDed with the register domain's synchronized
 reset. The output flop of each reset synchronizer is cleared asynchronously, so these three
 outputs fall as soon as their reset pin falls, without a clock edge and asynchronously to the
 neighbours' clocks. The load sender, the matrix engine and the host must take that edge as
 asynchronous, or be reset with the tile. The delays below run from the pin through the
-synchronizer's clear on route_r19's final database and SPEF (``make port-figures``), with the
+synchronizer's clear on route_r21's final database and SPEF (``make port-figures``), with the
 delay from the input of the modelled driver in parentheses. The timing models have no arc from a
 reset pin to an output. Release 1.4's readies fall in the same way, and their delays were not
 measured.
@@ -368,16 +380,16 @@ measured.
      - earliest, FF
    * - ``rst_n``
      - ``ld_ready``
-     - 273.4 ps (289.0 ps)
-     - 128.2 ps (135.6 ps)
+     - 361.2 ps (376.9 ps)
+     - 163.3 ps (170.7 ps)
    * - ``rst_n``
      - ``dp_ready``
-     - 447.3 ps (463.0 ps)
-     - 239.7 ps (247.0 ps)
+     - 432.2 ps (447.8 ps)
+     - 214.3 ps (221.7 ps)
    * - ``reg_rst_n``
      - ``reg_ack``
-     - 236.4 ps (252.1 ps)
-     - 104.6 ps (111.9 ps)
+     - 248.0 ps (263.7 ps)
+     - 107.7 ps (115.0 ps)
 
 Register-port sequence
 ----------------------
@@ -385,7 +397,8 @@ Register-port sequence
 The register map and the access rules are in the interface specification (abg_tile interface,
 Register port). A run is driven as follows:
 
-#. After a reset, poll STATUS until ``core_ready`` is 1.
+#. After a reset, poll STATUS until ``core_ready`` is 1, read and clear ERROR, and tell the sender
+   and the engine of the abort.
 #. Write ``PASSES`` and ``SCALE`` if they change.
 #. Load LSE/D half 0 for pass 0 (and half 1 for pass 1), writing the LSE and then the D of each
    row, and write CONTROL with the ``lsed_full`` bit of each loaded half.
@@ -460,19 +473,19 @@ the tag ``v1.4``). The feed points differ between the releases because the M7 st
      - VSS
      - VDD
 
-The speed grade draws 150.2 mW at 1 GHz with the sustained workload's activity at SS (signoff_r13),
-238 mA a rail at 0.63 V, or about 13 mA a VDD bump and 14 mA a VSS bump on average. Release 1.4
-draws 135.1 mW at 1.111 ns (signoff_r10). Of the 150.2 mW, the macros take 112.3 mW (release 1.4:
-101.5), the clock network 10.2 mW (9.2), the rest of the logic 27.7 mW (24.5), and leakage, inside
-those groups, 4.7 mW (4.5). A pass of 8,192 cycles takes 1.230 uJ in both releases. Macro power
+The speed grade draws 150.4 mW at 1 GHz with the sustained workload's activity at SS (signoff_r15),
+239 mA a rail at 0.63 V, or about 13 mA a VDD bump and 14 mA a VSS bump on average. Release 1.4
+draws 135.1 mW at 1.111 ns (signoff_r10). Of the 150.4 mW, the macros take 112.3 mW (release 1.4:
+101.5), the clock network 10.2 mW (9.2), the rest of the logic 27.9 mW (24.5), and leakage, inside
+those groups, 4.8 mW (4.5). A pass of 8,192 cycles takes 1.232 uJ (release 1.4: 1.230 uJ). Macro power
 rests partly on the specification's stated figure per macro, scaled to 1 GHz for the speed grade, so
 the current is an estimate.
 
 The block's limit on static IR drop is 3% of 0.63 V (18.9 mV) on each rail, measured from the
 bumps as ideal sources. In a hierarchy the drops of the levels add, so the drop above the bumps
 (package and bumps) and the block's own drop together must stay within the chip's budget for a
-cell. The speed grade (signoff_r13) drops 2.76% (17.4 mV) on VDD, at the Q macro of lane group 3's
-half 1, and 2.58% (16.3 mV) on VSS, at the Q macro of lane group 2's half 0. Release 1.4
+cell. The speed grade (signoff_r15) drops 2.76% (17.4 mV) on VDD, at the Q macro of lane group 3's
+half 1, and 2.59% (16.3 mV) on VSS, at the Q macro of lane group 2's half 0. Release 1.4
 (signoff_r10) drops 2.79% (17.6 mV) on VDD, at the LSE/D register file, and 2.33% (14.7 mV) on
 VSS, at a Q macro of lane group 2. The worst VDD point left the register file because the speed
 grade's grid doubles the VDD straps over the file and moves the M7 straps that fell on macro halos
@@ -487,9 +500,8 @@ The block's grid has M1 follow-pin rails, M7 straps 0.544 um wide with VDD and V
 pitch of 2 to 5 um a net, and up to three sets of M6 tie straps 0.288 um wide, each alternating
 every 2.43 um, which also run over the SRAMs. Each of the three VDD straps over the LSE/D register
 file has a second VDD strap 0.7 um east of it. In the speed grade the grid takes 39.7% of the M6
-and 39.7% of the M7 track length inside the core, the M6 pads of the via stacks counted, against
-the specification's 40% (``scripts/grid_share.py`` on route_r19's final database, ``make
-grid-share`` on route_r20's). Release 1.4 takes 39.7% and 39.8% (route_r16, ``make grid-share``).
+and 39.5% of the M7 track length inside the core, the M6 pads of the via stacks counted, against
+the specification's 40% (``make grid-share`` on route_r21's final database). Release 1.4 takes 39.7% and 39.8% (route_r16, ``make grid-share``).
 The grid script places its M7 bands and M6 tie sets from the macros it finds. The other tracks
 carry the block's own signals.
 
@@ -504,10 +516,8 @@ The macros (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_64x64``) have
 Liberty view, used at every corner. The SDC derates their arcs late by 50% and early by 10%
 (abg_tile specification, SRAM derate). Every figure that rests on a macro arc or on a macro's pin
 capacitance is an estimate: the slack of paths to and from the macros, and the clock arrival at
-the macro clock pins. In the speed grade the latest pin of the insertion table at SS is a Q macro's
-clock pin, 0.3 ps after the latest register (284.3 ps from the pin, ``make clock-skew`` on
-route_r19), so that figure rests on the macro's pin capacitance. At TT and FF, and in release 1.4
-at every corner, the latest pin is a register's. Sign-off counts each macro's power as the
+the macro clock pins. In both designs the latest pin of the insertion table is a register's at
+every corner, so the insertion delay does not rest on a macro's pin capacitance. Sign-off counts each macro's power as the
 specification's figure for the macro added to the macro's Liberty power at the workload's
 activity (Physical design, Derivation). Every port is registered at the pin, so the timing
 models' port arcs cross no macro.
@@ -526,9 +536,9 @@ The bumps are fixed by the block's grid, so a tile's origin must sit on the chip
 lattice with VDD on its even sites. A shift by one bump pitch in one direction swaps VDD and VSS,
 so tiles in a row stand a multiple of 80 um apart, unless neighbours are also shifted by 40 um in
 the other direction. A plain row takes an east-west pitch of 320 um, which leaves a channel of
-52.160 um between tiles, and a north-south pitch of 240 um, which leaves a gap of 49.920 um. The
+51.728 um between tiles (52.160 um with release 1.4), and a north-south pitch of 240 um, which leaves a gap of 49.920 um. The
 tile also fits a pitch of 280 um east-west, with neighbours 40 um apart north-south (a channel of
-12.160 um), or of 200 um north-south, with rows 40 um apart east-west (a gap of 9.920 um). Whether
+11.728 um), or of 200 um north-south, with rows 40 um apart east-west (a gap of 9.920 um). Whether
 those channels hold the load, drain and register routes is the chip's to judge. No such placement
 was routed.
 
@@ -606,9 +616,9 @@ From a clean checkout, with the tools named in the README installed and ``FLOW_H
 ``make views`` generates the stack and runs synthesis, every stage of the flow, the GDS, the three
 timing models, the three SPEF files and the two SDC files. ``make views-check`` reads them back and
 ``make views-check-cases`` shows each read-back failing on its bad input. ``make signoff`` builds
-the same views and runs the sign-off command and the project's own checks on them. In route_r19,
-on 15 cores at 8 threads beside other runs, the flow took 153 minutes from an empty build folder
-to the views. Global routing took 2,595 s, detailed routing 1,947 s at 11.0 GB and the timing ECO
-stage 1,734 s at 14.8 GB. Release 1.4 builds its views from its tag the same way, and route_r16
+the same views and runs the sign-off command and the project's own checks on them. In route_r21,
+on 15 cores at 8 threads beside other runs, the flow took 238 minutes from an empty build folder
+to the views. Global routing took 4,765 s, detailed routing 3,081 s at 11.1 GB and the timing ECO
+stage 1,903 s at 14.7 GB. Release 1.4 builds its views from its tag the same way, and route_r16
 took 81 minutes, with 1,373 s at 10.7 GB for detailed routing and 844 s at 14.4 GB for the timing
 ECO stage.

@@ -10,8 +10,8 @@ stated ones scaled to 1 GHz (2.78, 1.67 and 1.12 mW). Its limits are
 Release 1.4 builds from its tag (``v1.4``).
 
 This document gives what the shorter period changes and the figures that the plan was checked
-with before the full run. The run records are ``runs/timing_r1.rst``, ``runs/route_r18.rst``
-and ``runs/route_r19.rst``.
+with before the full run. The run records are ``runs/timing_r1.rst``, ``runs/route_r18.rst``,
+``runs/route_r19.rst`` and ``runs/route_r21.rst``.
 
 Timing at 1.0 ns
 ----------------
@@ -122,7 +122,9 @@ The outline is drawn from the speed grade's netlist by the same rule as release 
 cells and macros at 48% of the core, an aspect ratio of 1.4, a core inset of 2.16 um and a
 height on the 2.16 um grid. synth_r13, the speed grade's netlist with every RTL change of this
 document, holds 83,561 cells and gives release 1.4's die of 267.840 x 190.080 um (50,911 um2).
-The figure is a goal in ``signoff/abg_tile_1ghz.toml``, and the
+synth_r14, which adds the closing of the load port (design review DR-91), holds 84,021 cells and
+gives a core one 0.432 um step wider, a die of 268.272 x 190.080 um (50,993 um2). The die of the
+current netlist is a goal in ``signoff/abg_tile_1ghz.toml``, and the
 release target stays at most 54,000 um2. The macros,
 regions, pins and bumps are placed from the core's corners by release 1.4's scripts, and the
 bump feed points are generated again from the grid database.

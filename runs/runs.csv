@@ -132,10 +132,13 @@ cts_r32,synth_r10,repair,3.1,0.0,,,,,,cts_r30 rebuilt with the speed grade's gri
 route_r17,synth_r10,detailed route,11.8,0.0,5.0,0,0,13082,97207,routing trial of release 1.4's netlist and grid at 1.0 ns (make signoff from a clean checkout of bca703e): grt -1.0 ps after three repair rounds (2208 s); routed +5.0 ps setup -1.6 ps hold; ECO round +11.8 ps setup +5.0 ps hold; clock 293.2 ps from the pin skew 43.0 ps; SLVT 12.0%
 signoff_r11,synth_r10,signoff,11.8,0.0,3.3,0,0,13082,97207,sign-off of route_r17 on signoff/abg_tile_1ghz.toml: FAIL on ir (VDD 3.06% 19.3 mV at the register file) and record only; slack clocks sdc rtl drc and every other check PASS; power 150.6 mW (macros 112.3 clock 10.1 leakage 4.9)
 synth_r12,LANES 16,synth,,,,,,,86687,the speed grade's netlist: synth_r11 with the skid FIFO written on every push and the constant and duplicated bits dropped; lane adders 1793 cells each (1405 in synth_r11); outline 268.704 x 192.240 um (51656 um2)
-route_r18,synth_r12,detailed route,15.8,0.0,5.2,0,0,,,first full run of the speed grade (make signoff from a clean checkout of cf378a0 pulled to 8c1b2cf before the flow read the changed files): placed -19.9 ps then +3.7 ps after repair (SLVT 7.39%); grt -9.1 ps after three rounds (2567 s); routed setup +15.8 hold -8.0 ps 0 markers; ECO round 1 hold +5.2 ps; 50 slew violations left on one tie net of lane group 3 (TIELOx1 with 125 loads, 328 ps against 320 ps); sign-off not reached at landing
+route_r18,synth_r12,detailed route,15.8,0.0,5.2,0,0,,,first full run of the speed grade (make signoff from a clean checkout of cf378a0 pulled to 8c1b2cf before the flow read the changed files): placed -19.9 ps then +3.7 ps after repair (SLVT 7.39%); grt -9.1 ps after three rounds (2567 s); routed setup +15.8 hold -8.0 ps 0 markers; ECO round 1 hold +5.2 ps; 50 slew violations left on one tie net of lane group 3 (TIELOx1 with 125 loads; 328 ps against 320 ps); sign-off not reached at landing
 signoff_r12,synth_r12,signoff,15.8,0.0,2.9,0,0,13488,99982,sign-off of route_r18 on signoff/abg_tile_1ghz.toml: FAIL on electrical only (slew of one tie net of lane group 3 at 328.3 ps against 320 ps); slack ir rtl equiv drc clocks sdc and 26 checks PASS; IR VDD 2.80% VSS 2.60%; power 151.2 mW; rtl 582 of 32680 points on random runs; clock 304.6 ps from the pin skew 42.1 ps; SLVT 9.7%; grid M6 39.3% M7 39.5%
 synth_r13,LANES 16,synth,,,,,,,83561,synth_r12's RTL with the abort guards of ld_ready and dp_ready and constants taken across the kept modules again after the fine run (opt -hier); lane adders lose the 128 flops and constant product-bit logic that synth_r12 kept; outline back to 267.840 x 190.080 um (50911 um2)
-route_r19,synth_r13,detailed route,19.3,0.0,5.9,0,0,13040,96574,full run of the 1 GHz speed grade (make signoff from a clean checkout of 3ae5bde into an empty build folder; views after 2 h 33 min, sign-off 32 min): placed -42.2 ps then -6.0 ps after the tree and repair (SLVT 6.30%); grt -9.4 ps after three rounds (2595 s); routed setup +19.3 hold +2.9 ps 0 markers; ECO round 1 (2 hold buffers) hold +5.9 ps; clock 284.6 ps from the pin skew 38.8 ps; SLVT 8.9%; grid M6 39.7% M7 39.7%
+route_r19,synth_r13,detailed route,19.3,0.0,5.9,0,0,13040,96574,full run of the 1 GHz speed grade (make signoff from a clean checkout of 3ae5bde into an empty build folder; views after 2 h 33 min; sign-off 32 min): placed -42.2 ps then -6.0 ps after the tree and repair (SLVT 6.30%); grt -9.4 ps after three rounds (2595 s); routed setup +19.3 hold +2.9 ps 0 markers; ECO round 1 (2 hold buffers) hold +5.9 ps; clock 284.6 ps from the pin skew 38.8 ps; SLVT 8.9%; grid M6 39.7% M7 39.7%
 signoff_r13,synth_r13,signoff,19.3,0.0,5.9,0,0,13040,96574,sign-off of route_r19 on signoff/abg_tile_1ghz.toml: SIGNOFF PASS with 27 checks; IR VDD 2.76% VSS 2.58%; power 150.2 mW (macros 112.3 clock 10.2 leakage 4.7); rtl 610 of 32308 points on random runs; port skew 18.8 ps; two control mutants survive (bias macro 1 read and loader stale_q stuck at 0; make directed kills the second)
 route_r20,synth_r13,detailed route,19.3,0.0,5.9,0,0,13040,96574,rebuild of route_r19 from a clean checkout of f418115 on another machine (make signoff THREADS=8): route_r19's figures at every stage (synth 83561 cells; placed -42.2 ps; repair -6.0 ps SLVT 6.30%; grt -18.1 -16.6 -9.4 ps; routed +19.3 hold +2.9 ps 0 markers; ECO 2 hold buffers hold +5.9 ps); views after 4 h 35 min; every project check passed on its own final files (grid M6 39.7% M7 39.7%; clock 284.6 ps skew 38.8 ps; SLVT 8.9%)
 signoff_r14,synth_r13,signoff,19.3,0.0,5.9,0,0,13040,96574,sign-off of route_r20 on signoff/abg_tile_1ghz.toml: SIGNOFF PASS with 28 checks (record against signoff_r13's rows included); IR VDD 2.76% VSS 2.58%; power 150.2 mW; rtl 610 of 32308 points on random runs; port skew 18.8 ps
+synth_r14,LANES 16,synth,,,,,,,84021,synth_r13's RTL with the load port closed after a reset of one domain alone until the next accepted start (core control +13 cells; loader +3); BF16 multipliers +400 exponent unit +37 sequencer +6 cells from a different mapping of unchanged RTL; 10251 um2 of standard cells; outline one 0.432 um step wider: 268.272 x 190.080 um
+route_r21,synth_r14,detailed route,2.8,0.0,4.1,0,0,13100,96946,full run of the speed grade with the closing of the load port (make signoff THREADS=8 from a clean checkout of 8919971 into an empty build folder; bump feed points and outline goal pulled in from ba66b41 before sign-off; views after 3 h 58 min): placed -37.6 ps; repair -18.5 ps SLVT 6.55%; grt -28.7 -21.9 -21.5 ps; routed +1.6 hold -11.3 ps 0 markers; ECO 13 hold buffers +2.8 hold +4.1 ps; clock insertion 316.9 ps skew 49.1 ps (clk_trunk_net_1 routed 88 um on M5)
+signoff_r15,synth_r14,signoff,2.8,0.0,4.1,0,0,13100,96946,sign-off of route_r21 on signoff/abg_tile_1ghz.toml with --record: SIGNOFF PASS with 27 checks; IR VDD 2.76% VSS 2.59%; power 150.4 mW (macros 112.3 clock 10.2 leakage 4.8); rtl 604 of 32317 points on random runs; port skew 23.3 ps; two control mutants survive (bias macro 1 read and loader stale_q stuck at 0; make directed kills the second)

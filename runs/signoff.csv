@@ -19,20 +19,20 @@ abg_tile,wire_length_um,783448
 abg_tile_1ghz,bench_ds_latency_cycles,8
 abg_tile_1ghz,bench_lanes,16
 abg_tile_1ghz,bench_pass_cycles,8192
-abg_tile_1ghz,cell_area_um2,13039.6
-abg_tile_1ghz,core_area_um2,48951.5
-abg_tile_1ghz,die_area_um2,50911
-abg_tile_1ghz,excepted_endpoints,20750
+abg_tile_1ghz,cell_area_um2,13099.7
+abg_tile_1ghz,core_area_um2,49031.7
+abg_tile_1ghz,die_area_um2,50993.1
+abg_tile_1ghz,excepted_endpoints,20756
 abg_tile_1ghz,exceptions,17
-abg_tile_1ghz,hold_slack_ns,0.005872
+abg_tile_1ghz,hold_slack_ns,0.004066
 abg_tile_1ghz,max_delays_ns,16
 abg_tile_1ghz,pass_throughput,1
 abg_tile_1ghz,period_ns,1
-abg_tile_1ghz,power_mw,150.196
-abg_tile_1ghz,setup_slack_ns,0.019331
-abg_tile_1ghz,synth_cells,83561
-abg_tile_1ghz,timed_endpoints,53941
-abg_tile_1ghz,wire_length_um,486948
+abg_tile_1ghz,power_mw,150.432
+abg_tile_1ghz,setup_slack_ns,0.002842
+abg_tile_1ghz,synth_cells,84021
+abg_tile_1ghz,timed_endpoints,53956
+abg_tile_1ghz,wire_length_um,490573
 abg_tile_compact,bench_ds_latency_cycles,8
 abg_tile_compact,bench_lanes,16
 abg_tile_compact,bench_pass_cycles,8192

@@ -9,19 +9,19 @@ every pass into a per-position bias gradient dB, which the last pass streams out
 block in ASAP7 on a seven-layer stack (signals on M2 to M7), with 16 BF16 lanes and 23 SRAM
 macros.
 
-The main line is the 1 GHz speed grade: release 1.4's compact tile, outline and function with
-the core clock `clk` at 1.000 ns in place of 1.111 ns. It is signed off but not released: one
-`make signoff` from a clean checkout of commit 3ae5bde into an empty build folder (route_r19)
-gave SIGNOFF PASS on `signoff/abg_tile_1ghz.toml` (signoff_r13), and `signoff run --release` on
-the same views passed (`runs/route_r19.rst`). route_r20, the same build from a clean checkout of
-commit f418115 on another machine, gave route_r19's figures at every stage, and every project
-check passed on its own final files. The release steps that remain are the drc draws
-beyond sign-off's own, the release record and the tag. Release 1.4 (900 MHz, tag `v1.4`) is the
+The main line is the 1 GHz speed grade: release 1.4's compact tile, outline rule and function
+with the core clock `clk` at 1.000 ns in place of 1.111 ns. It is signed off but not released:
+one `make signoff` from a clean checkout of commit 8919971 into an empty build folder
+(route_r21), with the bump feed points and outline goal of commits 4233e39 and ba66b41, gave
+SIGNOFF PASS on `signoff/abg_tile_1ghz.toml` (signoff_r15, `runs/route_r21.rst`). Its die is
+268.272 x 190.080 um, one 0.432 um step of the outline rule wider than release 1.4's, because
+its netlist is larger. The release steps that remain are the release bars, the drc draws beyond
+sign-off's own, the release record and the tag. Release 1.4 (900 MHz, tag `v1.4`) is the
 released design and builds from its tag.
 
-![routed layout of the speed grade](runs/route_r19.png)
+![routed layout of the speed grade](runs/route_r21.png)
 
-The picture shows route_r19's final database: cells by unit, clock buffers in red and the 23
+The picture shows route_r21's final database: cells by unit, clock buffers in red and the 23
 macros in grey.
 
 Against release 1.4 the speed grade changes the following. The half selects have a copy for each
@@ -32,75 +32,94 @@ proof for them. The grid moves the M7 straps that fell on macro halos at row end
 and doubles the VDD straps over the LSE/D register file. The plan is `doc/speed_grade.rst`, its
 review DR-71 to DR-87 in `doc/design_review.rst`.
 
-The main line also mends two faults that release 1.4 carries (design review DR-88 and DR-89).
-After a reset, `ld_ready` and `dp_ready` stay low until their valid has been low at a `clk` edge,
-so a load or dP beat held through a reset is never taken into the next run. With release 1.4 a
-held beat is taken and every dS and dB of the next run is wrong, so a sender and an engine must
-drop valid at a reset there. The shift mode now times the change of `scan_en` at a capture,
-which no mode timed in release 1.4.
+The main line also mends three faults that release 1.4 carries (design review DR-88, DR-89 and
+DR-91). After a reset, `ld_ready` and `dp_ready` stay low until their valid has been low at a
+`clk` edge, so a load or dP beat held through a reset is never taken into the next run. After a
+reset of one domain alone, `ld_ready` also stays low until the core accepts the host's next
+start, which the host writes once it has told the sender and the engine of the abort, so a beat
+that they first offer during or after the reset, before they know of it, is not taken either.
+After a reset of both domains, as at power-up, the load port opens at the end of the abort, and
+the sender and the engine must be reset with the tile (abg_tile interface, Resets). With release
+1.4 a held or newly offered beat is taken and every dS and dB of the next run is wrong, so a
+sender and an engine must drop valid at a reset there and offer nothing until the new run has
+started. The shift mode now times the change of `scan_en` at a capture, which no mode timed in
+release 1.4.
 
 Targets and results
 -------------------
 
-Figures of the speed grade come from route_r19 and its sign-off signoff_r13, built from commit
-3ae5bde; those of release 1.4 from route_r16 and signoff_r10 (`runs/release_1_4.rst`). SS is
+Figures of the speed grade come from route_r21 and its sign-off signoff_r15, built from commit
+8919971 (signed off at commit ba66b41, whose design, constraint and flow files are the same); those of release 1.4 from route_r16 and signoff_r10 (`runs/release_1_4.rst`). SS is
 0.63 V and 100 C, with 5% OCV and the SDC's uncertainty.
 
 | target | limit | speed grade (1 GHz) | run | release 1.4 (900 MHz) |
 |---|---|---|---|---|
-| clock | 1 GHz (1.000 ns) in func, 10 ns in shift | setup WNS +19.3 ps (func, SS); `scan_en` in shift +2.43 ns | signoff_r13 | +37.0 ps at 1.111 ns |
-| hold | no violation, 8 ps uncertainty | +5.9 ps (FF, the sequencer's Q address into a Q macro); `scan_en` in shift +32.5 ps | signoff_r13, `make port-figures` | +5.7 ps |
-| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions); port skew 18.8 ps | signoff_r13 | PASS |
-| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 42.0 ps at TT) | signoff_r13 | PASS (32.4 ps) |
-| slew, load and fanout | the libraries' and the SDC's limits | PASS (worst data slew 272.4 ps at SS against 320 ps) | signoff_r13 | PASS |
-| function | bench, coverage, mutants, gate-level runs | PASS; two control mutants survive sign-off's runs, one of which `make directed` kills (listed below) | signoff_r13 | PASS, one survivor |
-| resets | no beat of an aborted run taken into the next | PASS, 5 runs that fail on the RTL without the abort guards | route_r19 (`make directed`) | not met (a held beat is taken) |
-| equivalence | final netlist equals synthesis | PASS, 9,774 registers | signoff_r13 | PASS |
-| match with the RTL | final netlist against the RTL | PASS; 610 of 32,308 compare points rest on random runs, all in the multipliers' products and the exponent unit | signoff_r13 | PASS, 597 of 32,796 |
-| routing check | no marker, open or short, with V1's corner rule | PASS, 0 rule violations | signoff_r13 | PASS |
-| DRC | no class beyond a stock block's | PASS, 108 of 540 windows drawn | signoff_r13 | PASS, 424 of 540 windows |
-| V1 corner pairs | none under 23 nm on the whole die | 0 | route_r19 (`make v1-pairs`) | 0 |
-| LVS | every pin on its net | PASS, no short | signoff_r13 | PASS |
-| static IR drop | at most 3% per rail | VDD 2.76% (17.4 mV, at a Q macro of lane group 3), VSS 2.58% (16.3 mV, at a Q macro of lane group 2) | signoff_r13 | VDD 2.79% (at the register file), VSS 2.33% |
-| power | reported | 150.2 mW on the sustained workload: macros 112.3, clock 10.2, leakage 4.7 mW; 1.230 uJ a pass of 8,192 cycles | signoff_r13 | 135.1 mW, 1.230 uJ a pass |
-| clock insertion delay | at most 350 ps from the `clk` pin | 284.6 ps at SS with the final SPEF (305.2 ps from the input of the port's modelled driver) | route_r19 (`make clock-report`) | 291.4 ps |
-| clock skew | at most 80 ps | 38.8 ps | route_r19 (`make clock-report`) | 42.2 ps |
-| SLVT share | at most 35% of cells | 8.9% of 96,574 cells | route_r19 (`make vt-share`) | 4.2% |
-| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 267.840 x 190.080 um (1.409:1), 49.4% placed before repair, 50,911 um2 | synth_r13, route_r20 (`make check-floorplan`) | the same |
-| global route | no overflow | no overflow, setup -9.4 ps after three repair rounds | route_r19 | +17.7 ps after one round |
-| detailed route | no marker | 0 router markers, 486,948 um of wire | route_r19 | 0 markers, 484,944 um |
-| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.7% | route_r20 (`make grid-share`) | 39.7%, 39.8% |
-| no shapes on M8, M9 or their vias | none | none in the GDS | route_r19 (`make gds-layers`) | none |
-| scan | eight chains, shift through every chain | PASS, 8 chains, 9,740 flops, 0 mismatches on the final netlist | route_r19 (`make scan-shift`) | PASS, 9,721 flops |
-| reset | no control output unknown after reset | PASS, 322 checks | route_r19 (`make reset-xcheck`, RTL only) | PASS |
-| throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | signoff_r13 | the same |
-| dS latency | at most 10 cycles | 8 cycles from the first dP beat | signoff_r13 | the same |
+| clock | 1 GHz (1.000 ns) in func, 10 ns in shift | setup WNS +2.8 ps (func, SS, a gradient subtracter into a gradient multiplier); `scan_en` in shift +2.66 ns | signoff_r15 | +37.0 ps at 1.111 ns |
+| hold | no violation, 8 ps uncertainty | +4.1 ps (FF, the loader's write data into a Q macro); `scan_en` in shift +23.3 ps | signoff_r15, `make port-figures` | +5.7 ps |
+| port budgets, exceptions, constraints | the specification's | PASS (sdc, constrained, exceptions); port skew 23.3 ps | signoff_r15 | PASS |
+| clock pins | slew at most 60 ps, port skew | PASS (worst clock pin slew 35.5 ps at TT) | signoff_r15 | PASS (32.4 ps) |
+| slew, load and fanout | the libraries' and the SDC's limits | PASS (worst data slew 239.3 ps at SS against 320 ps) | signoff_r15 | PASS |
+| function | bench, coverage, mutants, gate-level runs | PASS; two control mutants survive sign-off's runs, one of which `make directed` kills (listed below) | signoff_r15 | PASS, one survivor |
+| resets | no beat of an aborted run taken into the next | PASS, 11 runs: all fail on an RTL without the guards and the closing, runs 1 to 9 on route_r20's RTL, which has the guards alone | route_r21 (`make directed`) | not met (a held or newly offered beat is taken) |
+| equivalence | final netlist equals synthesis | PASS, 9,777 registers | signoff_r15 | PASS |
+| match with the RTL | final netlist against the RTL | PASS; 604 of 32,317 compare points rest on random runs, all in the multipliers' products and the exponent unit | signoff_r15 | PASS, 597 of 32,796 |
+| routing check | no marker, open or short, with V1's corner rule | PASS, 0 rule violations | signoff_r15 | PASS |
+| DRC | no class beyond a stock block's | PASS, 108 of 540 windows drawn | signoff_r15 | PASS, 424 of 540 windows |
+| V1 corner pairs | none under 23 nm on the whole die | 0 | route_r21 (`make v1-pairs`) | 0 |
+| LVS | every pin on its net | PASS, no short | signoff_r15 | PASS |
+| static IR drop | at most 3% per rail | VDD 2.76% (17.4 mV, at a Q macro of lane group 3), VSS 2.59% (16.3 mV, at a Q macro of lane group 2) | signoff_r15 | VDD 2.79% (at the register file), VSS 2.33% |
+| power | reported | 150.4 mW on the sustained workload: macros 112.3, clock 10.2, leakage 4.8 mW; 1.232 uJ a pass of 8,192 cycles | signoff_r15 | 135.1 mW, 1.230 uJ a pass |
+| clock insertion delay | at most 350 ps from the `clk` pin | 316.9 ps at SS with the final SPEF (337.5 ps from the input of the port's modelled driver) | route_r21 (`make clock-report`) | 291.4 ps |
+| clock skew | at most 80 ps | 49.1 ps | route_r21 (`make clock-report`) | 42.2 ps |
+| SLVT share | at most 35% of cells | 9.2% of 96,946 cells | route_r21 (`make vt-share`) | 4.2% |
+| outline | 1.4:1 at 48% starting utilization, die at most 54,000 um2 | 268.272 x 190.080 um (1.411:1), 49.5% placed before repair, 50,993 um2 | synth_r14, route_r21 (`make check-floorplan`) | 267.840 x 190.080 um, 50,911 um2 |
+| global route | no overflow | no overflow, setup -21.5 ps after three repair rounds | route_r21 | +17.7 ps after one round |
+| detailed route | no marker | 0 router markers, 490,573 um of wire | route_r21 | 0 markers, 484,944 um |
+| grid track share | at most 40% of M6 and M7 | M6 39.7%, M7 39.5% | route_r21 (`make grid-share`) | 39.7%, 39.8% |
+| no shapes on M8, M9 or their vias | none | none in the GDS | route_r21 (`make gds-layers`) | none |
+| scan | eight chains, shift through every chain | PASS, 8 chains, 9,743 flops, 0 mismatches on the final netlist | route_r21 (`make scan-shift`) | PASS, 9,721 flops |
+| reset | no control output unknown after reset | PASS, 322 checks | route_r21 (`make reset-xcheck`, RTL only) | PASS |
+| throughput | one dS every 4 cycles, 8,192 cycles a pass | 8,192 cycles a pass (`pass_throughput` 1.0) | signoff_r15 | the same |
+| dS latency | at most 10 cycles | 8 cycles from the first dP beat | signoff_r15 | the same |
 | accumulator read to write-back | at most 6 cycles | 5 cycles | `tests/unit/reducer_tb.sv` | the same |
-| cells | about 50,000 (estimate) | 83,561 at synthesis (10,186 um2), 96,574 placed (13,040 um2) | synth_r13, signoff_r13 | 83,883, 95,768 placed |
+| cells | about 50,000 (estimate) | 84,021 at synthesis (10,251 um2), 96,946 placed (13,100 um2) | synth_r14, signoff_r15 | 83,883, 95,768 placed |
 
-Power on the sustained workload at SS (signoff_r13 against signoff_r10): macros 112.3 mW against
+Power on the sustained workload at SS (signoff_r15 against signoff_r10): macros 112.3 mW against
 101.5 (the stated figures, scaled to 1 GHz in the speed grade's limits), clock network 10.2 mW
-against 9.2, the rest of the logic 27.7 mW against 24.5, leakage (inside the groups above) 4.7 mW
-against 4.5. Per pass the tile uses the same energy as release 1.4.
+against 9.2, the rest of the logic 27.9 mW against 24.5, leakage (inside the groups above) 4.8 mW
+against 4.5. Per pass the tile uses 0.2% more energy than release 1.4.
 
 Known weaknesses:
 
-- Setup has 19.3 ps at SS and hold 5.9 ps at FF. The global-route stage ended at -9.4 ps after
-  three repair rounds, and the routed extraction closed it, as in route_r18.
-- IR drop is 2.76% on VDD and 2.58% on VSS, 0.24 and 0.42 points under the limit, at Q macros of
+- Setup has 2.8 ps at SS and hold 4.1 ps at FF, against 19.3 and 5.9 ps in route_r20. The
+  global-route stage ended at -21.5 ps after three repair rounds, the routed extraction brought
+  setup to +1.6 ps, and the ECO stage's round of hold buffers left +2.8 ps. The worst hold path
+  ends at a Q macro's data input, so it rests on the macro's typical view.
+- The clock trunk from the south edge to the centre of the core runs 88 um of its second net on
+  M5 in place of M7 (`make clock-net-table`), so the insertion delay at SS is 316.9 ps against
+  284.6 ps in route_r20, and the skew 49.1 ps against 38.8 ps. Both stay within their limits of
+  350 and 80 ps.
+- IR drop is 2.76% on VDD and 2.59% on VSS, 0.24 and 0.41 points under the limit, at Q macros of
   lane groups 3 and 2.
-- The match with the RTL rests in part on sign-off's random runs: 610 of 32,308 compare points,
+- The match with the RTL rests in part on sign-off's random runs: 604 of 32,317 compare points,
   in the BF16 multipliers' products and the exponent unit, and what the chunk pipeline under
   `[[retimed]]` feeds. The equivalence of the final netlist with the synthesized one is proved in
   full.
 - Two control mutants survive sign-off's mutant runs. Bias macro 1 read on every bias read lands
   in a register that is never selected while it holds the wrong word, so no legal input shows it.
   The load port's abort guard stuck at 0 is not seen by the top-level bench, whose agents drop
-  valid in a reset; `make directed` fails four of its five runs on it.
-- The abort guards leave one case to the neighbours. A beat first offered after the port's valid
-  has been low at an edge in abort counts into the next run, so a sender or an engine that has
-  not yet learned of the abort must not offer a further beat of the aborted run.
-- `scan_en` reaches 10,239 pins through about 25 repeaters, 2.32 ns from the pin at SS, and the
+  valid in a reset, and after a reset of one domain alone the closing of the port hides it too;
+  `make directed` fails its two runs with resets of both domains on it.
+- After a reset of both domains the load port opens at the end of the abort without a start, as
+  at power-up, so a beat that a sender first offers after the abort guard has cleared is taken
+  into the next run. The block cannot tell it from the first beat of a new run, and the
+  integration notes ask that the sender and the engine be reset with the tile. When the second
+  reset falls after the first has been released but before the core has left abort, the port may
+  open either way.
+- The dP port relies on the host's order for a beat that the engine first offers after a reset:
+  `dp_ready` stays low until a started run's first group can be accepted, and no directed run
+  offers a new dP beat during the reset.
+- `scan_en` reaches 10,242 pins through a buffer tree, 2.10 ns from the pin at SS, and the
   setup of its change into `reg_clk`'s domain is timed through the clock crossing's bound of one
   shift period, since the SDC times the two clocks as unrelated.
 - Sign-off's drc draws 108 of the die's 540 windows a run and favours windows with more signal
@@ -116,17 +135,25 @@ Known weaknesses:
   apart unless neighbouring rows are offset by 40 um (Integration notes, Placing 64 tiles).
 - DR-73 and DR-77 stay open: there is no formal proof of the FIFO conditions and no RTL-to-RTL
   equivalence with release 1.4. The benches and mutants cover them.
-- The figures of the speed grade are those of route_r19 and signoff_r13, built from commit
-  3ae5bde; the commits after it change records, documents and project scripts only.
+- The figures of the speed grade are those of route_r21 and signoff_r15, built from commit
+  8919971 and signed off at commit ba66b41; the commits after 8919971 change the bump feed points,
+  the outline goal, the directed test, records and documents only.
+- The outline follows the netlist. The netlist with the closing logic is 460 cells larger, most of
+  them from a different mapping of units whose RTL is unchanged, and the die is 0.432 um wider
+  than release 1.4's. The chip's channels between tiles are narrower by that much (Integration
+  notes, Placing 64 tiles).
 
 Releases
 --------
 
 The main line is the 1 GHz speed grade, described above and in `doc/speed_grade.rst`, with the
-abort guards of the readies and the shift mode's timing of `scan_en`; it is signed off and not
-released. `make signoff` builds and judges it, and `make views` builds its hand-off views
-(`runs/route_r19.rst`). Its first full run, route_r18, failed sign-off on the slew of one tie
-net (`runs/route_r18.rst`).
+abort guards of the readies, the closing of the load port after a reset of one domain alone and
+the shift mode's timing of `scan_en`; it is signed off and not released. `make signoff` builds and
+judges it, and `make views` builds its hand-off views (`runs/route_r21.rst`). No ECO or
+metal-change script applies to it, since route_r21 is a full run through the flow's own ECO
+stage. Its first full run, route_r18, failed sign-off on the slew of one tie net
+(`runs/route_r18.rst`), and route_r19 and route_r20 (`runs/route_r19.rst`) built it before the
+closing of the load port. Release 1.4 has neither the guards nor the closing.
 
 Release 1.4 (tag `v1.4`) is the compact outline: the netlist of the project's own synthesis
 script (synth_r10), a new outline, floorplan, grid, bumps and clock tree fitted to it, routed with
@@ -196,7 +223,7 @@ is the project's sign-off. `build/` holds every result and can be deleted.
 |---|---|
 | `make ci` | the test command: model checks, unit benches, the directed reset test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the bump-file check, the view read-back cases and the V1 corner case |
 | `make model`, `make unit`, `make bench` | the reference model's checks, the unit benches, the top-level testbench |
-| `make directed` | the directed top-level test of load and dP beats held through `rst_n` alone and `reg_rst_n` alone (`tests/directed/reset_beat_tb.sv`), five runs |
+| `make directed` | the directed top-level test of resets in mid-traffic (`tests/directed/reset_beat_tb.sv`), eleven runs: load and dP beats held through `rst_n` alone and `reg_rst_n` alone, load beats first offered during or after a 30 ns reset of one domain, and a load beat held through resets of both domains |
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | the speed grade's flow to placement, routing, the timing ECO stage, the final database and its GDS |
 | `make views` | the hand-off views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) |
 | `make v1-pairs`, `make v1-corner-cases` | the V1 pairs under 23 nm on the final database, and the V1 corner case with each stack (it must fail with the kit's rule) |
