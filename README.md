@@ -110,6 +110,13 @@ Known weaknesses:
   The load port's abort guard stuck at 0 is not seen by the top-level bench, whose agents drop
   valid in a reset, and after a reset of one domain alone the closing of the port hides it too;
   `make directed` fails its two runs with resets of both domains on it.
+- The top-level bench loads LSE/D half 1 of a run after its start and runs at most 4 passes.
+  `make directed` runs 12 to 16 cover both cases at the ports: a run whose halves are full before
+  its start, after runs of 3 and 4 passes, and a run with `PASSES` = 65,535 fed 7 passes. The
+  pass count near 65,535 is not simulated, since such a run takes about 537 million cycles. In
+  those runs the sinks are always ready and the sender has no gaps, the next run's LSE/D is
+  written after the previous run's done and its start last, and the long run is stopped by
+  `rst_n`, so its dB is not checked.
 - After a reset of both domains the load port opens at the end of the abort without a start, as
   at power-up, so a beat that a sender first offers after the abort guard has cleared is taken
   into the next run. The block cannot tell it from the first beat of a new run, and the
@@ -137,7 +144,7 @@ Known weaknesses:
   equivalence with release 1.4. The benches and mutants cover them.
 - The figures of the speed grade are those of route_r21 and signoff_r15, built from commit
   8919971 and signed off at commit ba66b41; the commits after 8919971 change the bump feed points,
-  the outline goal, the directed test, records and documents only.
+  the outline goal, the directed tests, records and documents only.
 - The outline follows the netlist. The netlist with the closing logic is 460 cells larger, most of
   them from a different mapping of units whose RTL is unchanged, and the die is 0.432 um wider
   than release 1.4's. The chip's channels between tiles are narrower by that much (Integration
@@ -221,9 +228,9 @@ is the project's sign-off. `build/` holds every result and can be deleted.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, unit benches, the directed reset test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the bump-file check, the view read-back cases and the V1 corner case |
+| `make ci` | the test command: model checks, unit benches, the directed tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the bump-file check, the view read-back cases and the V1 corner case |
 | `make model`, `make unit`, `make bench` | the reference model's checks, the unit benches, the top-level testbench |
-| `make directed` | the directed top-level test of resets in mid-traffic (`tests/directed/reset_beat_tb.sv`), eleven runs: load and dP beats held through `rst_n` alone and `reg_rst_n` alone, load beats first offered during or after a 30 ns reset of one domain, and a load beat held through resets of both domains |
+| `make directed` | the directed top-level tests, sixteen runs. Runs 1 to 11 reset the tile in mid-traffic (`tests/directed/reset_beat_tb.sv`): load and dP beats held through `rst_n` alone and `reg_rst_n` alone, load beats first offered during or after a 30 ns reset of one domain, and a load beat held through resets of both domains. Runs 12 to 16 (`tests/directed/run_order_tb.sv`) start a run in the documented order with its halves full before the start (a 3-pass run then a 2-pass and a 3-pass run, a 4-pass run then a 1-pass run), and run `PASSES` = 65,535 for 7 fed passes |
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | the speed grade's flow to placement, routing, the timing ECO stage, the final database and its GDS |
 | `make views` | the hand-off views (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) |
 | `make v1-pairs`, `make v1-corner-cases` | the V1 pairs under 23 nm on the final database, and the V1 corner case with each stack (it must fail with the kit's rule) |
